@@ -1,0 +1,183 @@
+================================
+Rangeley-VDP Integration Notes
+================================
+
+1. Block
+========
+
+``vdp`` is a flat hard block of the camera SoC, placed south of the fetch and
+decode unit and the frame DMA, which abut its north edge. Every port sits on
+that edge. The block uses Metal1 to Metal5 for signals and Metal5 and
+TopMetal1 for its power grid, and it leaves TopMetal2 to the chip. The
+die is about 1,792 um by 1,120 um by estimate, and its final size is fixed at
+RTL freeze.
+
+
+2. Clocks
+=========
+
+The block takes the core clock on ``clk`` at 140 MHz. Its own tree keeps
+every register and SRAM clock pin within 0.6 ns of skew and 2.7 ns of
+insertion delay. The port budgets refer to the clock edge at the ``clk`` pin,
+and the Liberty models give the insertion delay between that edge and the
+port registers. The chip should balance the clocks of the decode unit and the
+DMA against it.
+
+The control clock is made inside the block. The SoC clock controller drives
+``clk_ctrl_en`` high in every other core cycle (3.2 ns input budget), and the
+block's clock gate passes the core clock edge that ends each such cycle. The
+AXI4-Lite master must run on a 70 MHz clock whose rising edges are exactly
+those edges, so it must come from the same controller with the same phase.
+``clk_ctrl_en`` must keep toggling during a control reset. In scan mode the
+gate passes every edge and ``clk_ctrl_en`` is ignored.
+
+
+3. Resets
+=========
+
+``rst_core_n`` and ``rst_ctrl_n`` are asynchronous and active low. Each
+domain has its own synchronizer, and either reset can be asserted alone at
+any time. The interface specification, section 6, gives what each one does at
+the ports.
+
+The core reset takes effect at once and needs the clock only for its release.
+The control reset acts synchronously, so ``clk`` and ``clk_ctrl_en`` must run
+while it is low, for at least four control cycles. At power-up both resets
+are asserted with the clocks running, held for at least four control cycles
+and released in either order. The slave answers SLVERR until it sees the core
+released, so boot software can poll ID until it reads OKAY.
+
+In scan mode both synchronizers are bypassed to their ports. The tester holds
+``rst_core_n`` and ``rst_ctrl_n`` high during shift.
+
+
+4. Pins
+=======
+
+All 458 pins sit on the north edge at a pitch of 3.84 um, centred on the
+edge, on Metal2 and Metal4 in turn. The table gives their order from west to
+east, numbered from 1. Vectors run from bit 0 in the west. The LEF view gives
+each pin's exact position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 8 12
+
+   * - Group
+     - Ports, west first
+     - Pins
+     - Numbers
+   * - AXI4-Lite
+     - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr``, ``axi_wvalid``,
+       ``axi_wready``, ``axi_wdata``, ``axi_wstrb``, ``axi_bvalid``,
+       ``axi_bready``, ``axi_bresp``, ``axi_arvalid``, ``axi_arready``,
+       ``axi_araddr``, ``axi_rvalid``, ``axi_rready``, ``axi_rdata``,
+       ``axi_rresp``
+     - 106
+     - 1 to 106
+   * - Bundle
+     - ``bundle_valid``, ``bundle_ready``, then for slot 0 to slot 3 in turn
+       the slot's bits of ``bundle_slot_valid``, ``bundle_opcode``,
+       ``bundle_dst``, ``bundle_src_a``, ``bundle_src_b`` and ``bundle_imm``
+     - 162
+     - 107 to 268
+   * - Flags
+     - ``flags_valid``, ``flags_value``
+     - 17
+     - 269 to 285
+   * - Clock and reset
+     - ``clk``, ``clk_ctrl_en``, ``rst_core_n``, ``rst_ctrl_n``
+     - 4
+     - 286 to 289
+   * - Scan
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 18
+     - 290 to 307
+   * - DMA
+     - ``dma_req_valid``, ``dma_req_ready``, ``dma_req_write``,
+       ``dma_req_addr``, ``dma_req_wdata``, ``dma_req_wstrb``,
+       ``dma_rsp_valid``, ``dma_rsp_ready``, ``dma_rsp_rdata``
+     - 151
+     - 308 to 458
+
+
+5. Power
+========
+
+The supply pins are the block's TopMetal1 straps, ``VDD`` and ``VSS``,
+which run north to south over the whole block. The block has no ring. The
+chip runs its TopMetal2 straps across the block and connects them to these
+pins, and TopMetal2 is otherwise free over the block. The SRAM supplies
+(``VDD!``, ``VDDARRAY!`` and ``VSS!``) are joined to ``VDD`` and ``VSS``
+inside the block.
+
+The block keeps its static IR drop within 3% per rail, measured from its
+TopMetal1 pins. Drops at the two levels add, so the chip grid must bring the
+supply to those pins within the chip's total limit less 3%. With a chip limit
+of 5%, for example, the chip's own grid has 2%.
+
+
+6. Scan
+=======
+
+The block has full scan with eight chains of at most 400 flip-flops, from
+``scan_in[i]`` to ``scan_out[i]``, shifted at 25 MHz. The table gives the
+settings of the two modes.
+
+========  ==============  ============
+Mode      ``scan_mode``   ``scan_en``
+========  ==============  ============
+func      0               0
+shift     1               1
+========  ==============  ============
+
+Capture cycles (``scan_mode`` 1, ``scan_en`` 0) are applied at the test clock
+rate. ``scan_en`` and ``scan_mode`` are not registered inside the block, so
+they must be stable before the first shift edge. The SRAMs are not in the
+chains, and their memory enables are held low while ``scan_mode`` is 1.
+
+
+7. SRAMs
+========
+
+The six ``RM_IHPSG13_1P_256x32_c2_bm_bist`` macros have ``A_DLY`` tied to 1,
+as the kit requires. Their BIST inputs are tied to 0 (``A_BIST_EN`` and
+``A_BIST_CLK`` included), so the block offers no memory BIST. The window and
+both buffers can be tested through the DMA port, which writes and reads every
+word of the window and of the DMA-side buffer, with a BANK_MAP swap for the
+other buffer.
+
+
+8. Hand-off Views
+=================
+
+``make handoff`` builds the views below into ``build/handoff/``.
+
+=============================================  ==============================
+View                                           File
+=============================================  ==============================
+Layout                                         ``vdp.gds``
+Abstract                                       ``vdp.lef``
+Scan-inserted netlist                          ``vdp.v``
+Constraints, functional and shift modes        ``vdp_func.sdc``,
+                                               ``vdp_shift.sdc``
+Timing models, one for each corner             ``vdp_slow_1p08V_125C.lib``,
+                                               ``vdp_typ_1p20V_25C.lib``,
+                                               ``vdp_fast_1p32V_m40C.lib``
+Parasitics                                     ``vdp.spef``
+Register file read and forwarding slack        ``vdp_regfile_timing.rpt``
+=============================================  ==============================
+
+
+9. Figures Not Yet Measured
+===========================
+
+The sizes in these notes are estimates from the area budget of the
+specification. No run has yet measured the cell count, the area and
+utilization, the slack at any corner (the register file read and forwarding
+paths included), the clock skew and insertion delay, the hold padding at the
+SRAM inputs and port registers, the static IR drop, the power on the
+sustained workload, the scan chain lengths or the SAD throughput. The kit's
+fast-corner SRAM model is characterised at -55 C, against -40 C for the
+cells, so fast-corner hold at the macro pins rests on that model and is an
+estimate.
