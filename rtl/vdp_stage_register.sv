@@ -1,0 +1,33 @@
+// =============================================================================
+// vdp_stage_register.sv : Register group behind its own clock gate
+// =============================================================================
+
+module vdp_stage_register #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_enable,
+  input  logic             enable,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic gated_clk;
+
+  vdp_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q <= '0;
+    end else begin
+      q <= d;
+    end
+  end
+
+endmodule
