@@ -1,0 +1,29 @@
+# =============================================================================
+# vdp.toml : Sign-off configuration of the flat vdp block
+# =============================================================================
+
+include = "signoff/vdp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/1_synth.v"
+odb   = "build/flow/results/final.odb"
+gds   = "build/flow/results/final.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# Scan chains are stitched by the flow after floorplanning
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and the eight chains are inserted by the flow, the RTL ties scan_out to 0"
