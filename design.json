@@ -17,6 +17,7 @@
     "rtl/vdp_mem_address.sv",
     "rtl/vdp_multiplier.sv",
     "rtl/vdp_operand.sv",
+    "rtl/vdp_prefix_adder.sv",
     "rtl/vdp_regfile.sv",
     "rtl/vdp_regfile_entry.sv",
     "rtl/vdp_reset_sync.sv",

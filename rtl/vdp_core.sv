@@ -44,8 +44,9 @@ module vdp_core
   output logic                  stall_event
 );
 
-  localparam int SLOT_BITS   = 8 + 3 * REG_BITS + IMM_BITS;
-  localparam int BUNDLE_BITS = NUM_SLOTS * (1 + SLOT_BITS);
+  localparam int SLOT_BITS        = 8 + 3 * REG_BITS + IMM_BITS;
+  localparam int BUNDLE_BITS      = NUM_SLOTS * (1 + SLOT_BITS);
+  localparam int ALU_CONTROL_BITS = 30;
 
   logic advance;
   logic bubble_pending;
@@ -141,18 +142,19 @@ module vdp_core
   // RD stage
   // ---------------------------------------------------------------------------
 
-  logic [3:0][4:0]  rd_op;
-  logic [3:0][1:0]  rd_fmt;
-  logic [3:0]       rd_write;
-  logic [3:0]       rd_alu;
-  logic [3:0]       rd_shift;
-  logic [3:0]       rd_long;
-  logic [3:0]       rd_compare;
-  logic [3:0]       rd_unit;
-  logic [3:0]       rd_memory;
-  logic [3:0]       rd_store;
-  logic [3:0]       rd_use_imm;
-  logic [3:0][31:0] rd_imm_operand;
+  logic [3:0][4:0]                  rd_op;
+  logic [3:0][1:0]                  rd_fmt;
+  logic [3:0]                       rd_write;
+  logic [3:0]                       rd_alu;
+  logic [3:0]                       rd_shift;
+  logic [3:0]                       rd_long;
+  logic [3:0]                       rd_compare;
+  logic [3:0]                       rd_unit;
+  logic [3:0]                       rd_memory;
+  logic [3:0]                       rd_store;
+  logic [3:0]                       rd_use_imm;
+  logic [3:0][31:0]                 rd_imm_operand;
+  logic [3:0][ALU_CONTROL_BITS-1:0] rd_alu_control;
 
   for (genvar s = 0; s < 4; s++) begin : g_decode
     vdp_decode #(
@@ -173,7 +175,8 @@ module vdp_core
       .memory      (rd_memory[s]),
       .store       (rd_store[s]),
       .use_imm     (rd_use_imm[s]),
-      .imm_operand (rd_imm_operand[s])
+      .imm_operand (rd_imm_operand[s]),
+      .alu_control (rd_alu_control[s])
     );
   end
 
@@ -245,19 +248,20 @@ module vdp_core
   // E1 stage
   // ---------------------------------------------------------------------------
 
-  logic                     e1_valid;
-  logic [3:0]               e1_slot_valid;
-  logic [3:0]               e1_write;
-  logic [3:0]               e1_compare;
-  logic [3:0]               e1_unit;
-  logic [3:2]               e1_memory;
-  logic [3:0][4:0]          e1_op;
-  logic [3:0][1:0]          e1_fmt;
-  logic [3:0][IMM_BITS-1:0] e1_imm;
-  logic [3:0]               e1_alu;
-  logic [3:2]               e1_shift;
-  logic [3:0]               e1_long;
-  logic [3:2]               e1_store;
+  logic                             e1_valid;
+  logic [3:0]                       e1_slot_valid;
+  logic [3:0]                       e1_write;
+  logic [3:0]                       e1_compare;
+  logic [3:0]                       e1_unit;
+  logic [3:2]                       e1_memory;
+  logic [3:0][4:0]                  e1_op;
+  logic [3:0][1:0]                  e1_fmt;
+  logic [3:0][IMM_BITS-1:0]         e1_imm;
+  logic [3:0][ALU_CONTROL_BITS-1:0] e1_alu_control;
+  logic [3:0]                       e1_alu;
+  logic [3:2]                       e1_shift;
+  logic [3:0]                       e1_long;
+  logic [3:2]                       e1_store;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -280,34 +284,33 @@ module vdp_core
   for (genvar s = 0; s < 4; s++) begin : g_e1
     if (s >= 2) begin : g_shift_slot
       vdp_stage_register #(
-        .WIDTH (5 + 2 + REG_BITS + IMM_BITS + 4)
+        .WIDTH (5 + 2 + REG_BITS + IMM_BITS + 4 + ALU_CONTROL_BITS)
       ) u_register (
         .clk         (clk),
         .rst_n       (rst_n),
         .test_enable (scan_en),
         .enable      (advance & in_slot_valid[s]),
-        .d           ({rd_op[s], rd_fmt[s], in_dst[s], in_imm[s], rd_alu[s], rd_long[s], rd_shift[s], rd_store[s]}),
-        .q           ({e1_op[s], e1_fmt[s], e1_dst[s], e1_imm[s], e1_alu[s], e1_long[s], e1_shift[s], e1_store[s]})
+        .d           ({rd_op[s], rd_fmt[s], in_dst[s], in_imm[s], rd_alu[s], rd_long[s], rd_shift[s], rd_store[s], rd_alu_control[s]}),
+        .q           ({e1_op[s], e1_fmt[s], e1_dst[s], e1_imm[s], e1_alu[s], e1_long[s], e1_shift[s], e1_store[s], e1_alu_control[s]})
       );
     end else begin : g_mac_slot
       vdp_stage_register #(
-        .WIDTH (5 + 2 + REG_BITS + IMM_BITS + 2)
+        .WIDTH (5 + 2 + REG_BITS + IMM_BITS + 2 + ALU_CONTROL_BITS)
       ) u_register (
         .clk         (clk),
         .rst_n       (rst_n),
         .test_enable (scan_en),
         .enable      (advance & in_slot_valid[s]),
-        .d           ({rd_op[s], rd_fmt[s], in_dst[s], in_imm[s], rd_alu[s], rd_long[s]}),
-        .q           ({e1_op[s], e1_fmt[s], e1_dst[s], e1_imm[s], e1_alu[s], e1_long[s]})
+        .d           ({rd_op[s], rd_fmt[s], in_dst[s], in_imm[s], rd_alu[s], rd_long[s], rd_alu_control[s]}),
+        .q           ({e1_op[s], e1_fmt[s], e1_dst[s], e1_imm[s], e1_alu[s], e1_long[s], e1_alu_control[s]})
       );
     end
 
     vdp_alu u_alu (
-      .op     (e1_op[s]),
-      .fmt    (e1_fmt[s]),
-      .a      (e1_a[s]),
-      .b      (e1_b[s]),
-      .result (e1_result[s])
+      .a       (e1_a[s]),
+      .b       (e1_b[s]),
+      .control (e1_alu_control[s]),
+      .result  (e1_result[s])
     );
 
     assign e1_forward[s] = e1_write[s] & e1_alu[s];

@@ -22,7 +22,8 @@ module vdp_decode
   output logic        memory,
   output logic        store,
   output logic        use_imm,
-  output logic [31:0] imm_operand
+  output logic [31:0] imm_operand,
+  output logic [29:0] alu_control
 );
 
   localparam bit MAC_SLOT = (SLOT < 2);
@@ -89,5 +90,86 @@ module vdp_decode
       endcase
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // ALU controls
+  // ---------------------------------------------------------------------------
+
+  // Every ALU control is decoded here and registered for E1, so the E1 adder
+  // and result select see only flip-flop outputs.
+  logic        alu_subtract;
+  logic        alu_carry_in;
+  logic [3:1]  alu_carry_kill;
+  logic [2:0]  alu_lane_format;
+  logic        alu_select_sum;
+  logic        alu_select_signed_saturate;
+  logic        alu_select_add_unsigned_saturate;
+  logic        alu_select_sum_if_carry;
+  logic        alu_select_difference_if_borrow;
+  logic        alu_select_average;
+  logic        alu_average_signed;
+  logic        alu_select_min_signed;
+  logic        alu_select_max_signed;
+  logic        alu_select_min_unsigned;
+  logic        alu_select_max_unsigned;
+  logic        alu_select_equal;
+  logic        alu_select_greater_signed;
+  logic        alu_select_greater_unsigned;
+  logic [7:0]  alu_logic_table;
+  logic        format_b8;
+  logic        format_h16;
+
+  assign format_b8  = (fmt == FMT_B8);
+  assign format_h16 = (fmt == FMT_H16);
+
+  assign alu_lane_format = {~format_b8 & ~format_h16, format_h16, format_b8};
+  assign alu_carry_kill  = {format_b8, format_b8 | format_h16, format_b8};
+
+  always_comb begin
+    unique case (op)
+      OP_SUB, OP_SUBSS, OP_SUBUS,
+      OP_MINS, OP_MINU, OP_MAXS, OP_MAXU,
+      OP_ABSDU, OP_CMPEQ, OP_CMPGTS, OP_CMPGTU: alu_subtract = 1'b1;
+      default:                                   alu_subtract = 1'b0;
+    endcase
+  end
+
+  assign alu_carry_in = alu_subtract | (op == OP_AVGU) | (op == OP_AVGS);
+
+  assign alu_select_sum                   = (op == OP_ADD) | (op == OP_SUB);
+  assign alu_select_signed_saturate       = (op == OP_ADDSS) | (op == OP_SUBSS);
+  assign alu_select_add_unsigned_saturate = (op == OP_ADDUS);
+  assign alu_select_sum_if_carry          = (op == OP_SUBUS) | (op == OP_ABSDU);
+  assign alu_select_difference_if_borrow  = (op == OP_ABSDU);
+  assign alu_select_average               = (op == OP_AVGU) | (op == OP_AVGS);
+  assign alu_average_signed               = (op == OP_AVGS);
+  assign alu_select_min_signed            = (op == OP_MINS);
+  assign alu_select_max_signed            = (op == OP_MAXS);
+  assign alu_select_min_unsigned          = (op == OP_MINU);
+  assign alu_select_max_unsigned          = (op == OP_MAXU);
+  assign alu_select_equal                 = (op == OP_CMPEQ);
+  assign alu_select_greater_signed        = (op == OP_CMPGTS);
+  assign alu_select_greater_unsigned      = (op == OP_CMPGTU);
+
+  // Truth tables over (a, b) for the high and low half, entry 3 for a = b = 1
+  always_comb begin
+    unique case (op)
+      OP_AND:   alu_logic_table = 8'h88;
+      OP_OR:    alu_logic_table = 8'hEE;
+      OP_XOR:   alu_logic_table = 8'h66;
+      OP_ANDN:  alu_logic_table = 8'h44;
+      OP_MOV:   alu_logic_table = 8'hAA;
+      OP_MOVHI: alu_logic_table = 8'hAC;
+      default:  alu_logic_table = 8'h00;
+    endcase
+  end
+
+  assign alu_control = {alu_subtract, alu_carry_in, alu_carry_kill, alu_lane_format,
+                        alu_select_sum, alu_select_signed_saturate, alu_select_add_unsigned_saturate,
+                        alu_select_sum_if_carry, alu_select_difference_if_borrow,
+                        alu_select_average, alu_average_signed,
+                        alu_select_min_signed, alu_select_max_signed, alu_select_min_unsigned, alu_select_max_unsigned,
+                        alu_select_equal, alu_select_greater_signed, alu_select_greater_unsigned,
+                        alu_logic_table};
 
 endmodule

@@ -39,8 +39,8 @@ module vdp_operand
   // Forwarding select and mux, one per operand
   // ---------------------------------------------------------------------------
 
-  // Selects come from registered indices and tags only. The E1 ALU results
-  // arrive late and pass through the data legs alone.
+  // Selects come from registered indices and tags only, so the E1 ALU results
+  // pass through the data legs alone.
   logic [7:0][31:0] next_operand;
 
   for (genvar d = 0; d < 8; d++) begin : g_dest
@@ -59,7 +59,8 @@ module vdp_operand
     logic                found1;
     logic                found2;
     logic                found3;
-    logic [31:0]         data;
+    logic [31:0]         held_data;
+    logic [31:0]         alu_data;
 
     if (OPERAND_B) begin : g_b
       assign index    = index_b[SLOT];
@@ -84,16 +85,25 @@ module vdp_operand
     assign pick3     = highest(hit3) & {4{found3}};
     assign pick_file = ~pick_imm & ~found1 & ~found2 & ~found3;
 
-    always_comb begin
-      data = ({32{pick_imm}} & imm_operand[SLOT]) | ({32{pick_file}} & file_data[d]);
-      for (int k = 0; k < 4; k++) begin
-        data = data | ({32{pick1[k]}} & e1_result[k]);
-        data = data | ({32{pick2[k]}} & e2_result[k]);
-        data = data | ({32{pick3[k]}} & e3_result[k]);
-      end
-    end
+    // Register file, immediate and the E2 and E3 results
+    assign held_data = ({32{pick_imm}} & imm_operand[SLOT])
+                     | ({32{pick_file}} & file_data[d])
+                     | ({32{pick2[0]}} & e2_result[0])
+                     | ({32{pick2[1]}} & e2_result[1])
+                     | ({32{pick2[2]}} & e2_result[2])
+                     | ({32{pick2[3]}} & e2_result[3])
+                     | ({32{pick3[0]}} & e3_result[0])
+                     | ({32{pick3[1]}} & e3_result[1])
+                     | ({32{pick3[2]}} & e3_result[2])
+                     | ({32{pick3[3]}} & e3_result[3]);
 
-    assign next_operand[d] = data;
+    // The E1 ALU results arrive last, so they join in the final gate
+    assign alu_data = ({32{pick1[0]}} & e1_result[0])
+                    | ({32{pick1[1]}} & e1_result[1])
+                    | ({32{pick1[2]}} & e1_result[2])
+                    | ({32{pick1[3]}} & e1_result[3]);
+
+    assign next_operand[d] = held_data | alu_data;
   end
 
   // ---------------------------------------------------------------------------

@@ -44,16 +44,21 @@ module vdp_regfile
 
   // An index at or above NUM_REGS matches no entry and reads 0
   for (genvar p = 0; p < 8; p++) begin : g_read
-    logic [31:0] data;
+    logic [NUM_REGS-1:0] select;
 
-    always_comb begin
-      data = '0;
-      for (int i = 0; i < NUM_REGS; i++) begin
-        data = data | (value[i] & {32{read_index[p] == REG_BITS'(i)}});
-      end
+    for (genvar i = 0; i < NUM_REGS; i++) begin : g_select
+      assign select[i] = (read_index[p] == REG_BITS'(i));
     end
 
-    assign read_data[p] = data;
+    for (genvar j = 0; j < 32; j++) begin : g_bit
+      logic [NUM_REGS-1:0] column;
+
+      for (genvar i = 0; i < NUM_REGS; i++) begin : g_entry
+        assign column[i] = value[i][j];
+      end
+
+      assign read_data[p][j] = |(column & select);
+    end
   end
 
 endmodule
