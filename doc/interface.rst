@@ -220,10 +220,11 @@ outcome.
        cycle and ``STALL_COUNT`` adds one. The cycle table is given in the
        specification, section 5.3.
    * - The core and the DMA need one SRAM in one cycle
-     - The core goes first and the DMA beat waits. After 16 waiting cycles
-       the block inserts one bubble, which costs one cycle and adds one to
-       ``STALL_COUNT``. A beat at the head of the queue gets its SRAMs within
-       24 cycles.
+     - The core goes first and the DMA beat waits. Only bits 3:0 of the slot
+       address are checked, so a buffer access also holds the window banks
+       that they select. After 16 waiting cycles the block inserts one bubble,
+       which costs one cycle and adds one to ``STALL_COUNT``. A beat at the
+       head of the queue gets its SRAMs within 24 cycles.
    * - A DMA write and a core load of one word
      - The order is free. Each word that the load touches is read whole,
        either before or after the beat.

@@ -427,8 +427,13 @@ read is issued to the SRAMs only with room for its response.
 6.3 Priority
 ------------
 
-The core has priority at every SRAM, and the head of the request queue waits
-while a slot uses one of its SRAMs. The head counts its waiting cycles. At 16,
+The core has priority at every SRAM. A window beat at the head of the request
+queue waits while a load or store in E1 may use one of its banks. This is
+decided from bits 3:0 of the byte address alone, which give the bank of bits
+3:2 and, for a load with bits 1:0 not zero, the next bank as well. A buffer
+access therefore holds the banks that its low bits select, as a window access
+would. In a freeze cycle the head waits for the SRAMs of the deferred slot 3
+access. The head counts its waiting cycles. At 16,
 and at every further 16, the scratchpad requests one bubble. The core keeps
 the request pending until the IN stage takes no bundle in one slot, and that
 empty bundle leaves every SRAM free when it reaches E1, where the DMA head

@@ -15,7 +15,7 @@ module vdp_dma_queue (
   input  logic [7:0]  push_strobe,
 
   // SRAM access of the head
-  input  logic [5:0]  core_use,
+  input  logic [3:0]  core_claim,
   output logic [5:0]  access,
   output logic        access_write,
   output logic [7:0]  access_row,
@@ -41,54 +41,63 @@ module vdp_dma_queue (
   localparam int DEPTH = 4;
 
   // ---------------------------------------------------------------------------
-  // Shift queue, head in entry 0
+  // Circular queue
   // ---------------------------------------------------------------------------
 
+  // Entries stay where they were written and the head is found by a pointer.
+  // A pop then moves only the pointer, so the late grant never reaches the
+  // entry registers.
   logic [DEPTH-1:0]       entry_valid;
   logic [DEPTH-1:0]       entry_write;
   logic [DEPTH-1:0][9:0]  entry_address;
   logic [DEPTH-1:0][63:0] entry_wdata;
   logic [DEPTH-1:0][7:0]  entry_strobe;
-
-  logic [DEPTH-1:0] shifted_valid;
-  logic [DEPTH-1:0] load_push;
-  logic [DEPTH-1:0] load_next;
-
-  always_comb begin
-    shifted_valid = pop ? (entry_valid >> 1) : entry_valid;
-    for (int k = 0; k < DEPTH; k++) begin
-      load_next[k] = pop;
-      if (k == 0) begin
-        load_push[k] = push & ~shifted_valid[k];
-      end else begin
-        load_push[k] = push & ~shifted_valid[k] & shifted_valid[k-1];
-      end
-    end
-  end
+  logic [1:0]             write_pointer;
+  logic [1:0]             read_pointer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_valid <= '0;
+      entry_valid   <= '0;
+      write_pointer <= 2'd0;
+      read_pointer  <= 2'd0;
     end else begin
-      entry_valid <= shifted_valid | load_push;
+      for (int k = 0; k < DEPTH; k++) begin
+        if (push && write_pointer == 2'(k)) begin
+          entry_valid[k] <= 1'b1;
+        end else if (pop && read_pointer == 2'(k)) begin
+          entry_valid[k] <= 1'b0;
+        end
+      end
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < DEPTH; k++) begin
-      if (load_push[k]) begin
+      if (push && write_pointer == 2'(k)) begin
         entry_write[k]   <= push_write;
         entry_address[k] <= push_address;
         entry_wdata[k]   <= push_wdata;
         entry_strobe[k]  <= push_strobe;
-      end else if (load_next[k] && k < DEPTH - 1) begin
-        entry_write[k]   <= entry_write[k+1];
-        entry_address[k] <= entry_address[k+1];
-        entry_wdata[k]   <= entry_wdata[k+1];
-        entry_strobe[k]  <= entry_strobe[k+1];
       end
     end
   end
+
+  // Head entry
+  logic        head_write;
+  logic [9:0]  head_address;
+  logic [63:0] head_wdata;
+  logic [7:0]  head_strobe;
+
+  assign head_write   = entry_write[read_pointer];
+  assign head_address = entry_address[read_pointer];
+  assign head_wdata   = entry_wdata[read_pointer];
+  assign head_strobe  = entry_strobe[read_pointer];
 
   // ---------------------------------------------------------------------------
   // Head access
@@ -101,9 +110,9 @@ module vdp_dma_queue (
   logic [5:0] head_need;
   logic       grant;
 
-  assign head_valid  = entry_valid[0];
-  assign head_buffer = entry_address[0][9];
-  assign head_odd    = entry_address[0][0];
+  assign head_valid  = entry_valid[read_pointer];
+  assign head_buffer = head_address[9];
+  assign head_odd    = head_address[0];
 
   // A window beat takes banks 0 and 1, or 2 and 3, in one cycle. A buffer
   // beat takes the DMA-side buffer in two cycles, lower word first.
@@ -119,20 +128,22 @@ module vdp_dma_queue (
     end
   end
 
-  assign grant  = head_valid & ~|(head_need & core_use);
+  // The core never reaches the DMA-side buffer, so only window banks are
+  // checked. A buffer beat then does not wait for the address add.
+  assign grant  = head_valid & (head_buffer | ~|(head_need[3:0] & core_claim));
   assign access = grant ? head_need : 6'b000000;
   assign pop    = grant & (~head_buffer | head_part);
 
-  assign access_write = entry_write[0];
+  assign access_write = head_write;
   assign access_upper = head_part;
-  assign access_row   = head_buffer ? {entry_address[0][6:0], head_part} : entry_address[0][8:1];
-  assign lower_data   = entry_wdata[0][31:0];
-  assign upper_data   = entry_wdata[0][63:32];
+  assign access_row   = head_buffer ? {head_address[6:0], head_part} : head_address[8:1];
+  assign lower_data   = head_wdata[31:0];
+  assign upper_data   = head_wdata[63:32];
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      lower_mask[8*j +: 8] = {8{entry_strobe[0][j]}};
-      upper_mask[8*j +: 8] = {8{entry_strobe[0][j+4]}};
+      lower_mask[8*j +: 8] = {8{head_strobe[j]}};
+      upper_mask[8*j +: 8] = {8{head_strobe[j+4]}};
     end
   end
 
@@ -196,7 +207,7 @@ module vdp_dma_queue (
       capture_buffer <= 1'b0;
       capture_sram5  <= 1'b0;
     end else begin
-      issue_read     <= grant & ~entry_write[0];
+      issue_read     <= grant & ~head_write;
       issue_lower    <= ~head_buffer | ~head_part;
       issue_upper    <= ~head_buffer | head_part;
       issue_odd      <= head_odd;

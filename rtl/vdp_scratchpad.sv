@@ -87,6 +87,7 @@ module vdp_scratchpad (
   // ---------------------------------------------------------------------------
 
   logic [1:0][NUM_SRAMS-1:0] e1_set;
+  logic [1:0][3:0]           e1_banks;
   logic [1:0]                e1_window;
   logic [1:0][1:0]           e1_bank;
   logic [1:0][1:0]           e1_byte;
@@ -95,16 +96,17 @@ module vdp_scratchpad (
 
   for (genvar s = 0; s < 2; s++) begin : g_address
     vdp_mem_address u_address (
-      .write       (e1_mem_write[s]),
-      .bank_map    (bank_map),
-      .base        (e1_mem_base[s]),
-      .offset      (e1_mem_offset[s]),
-      .sram_set    (e1_set[s]),
-      .window      (e1_window[s]),
-      .bank        (e1_bank[s]),
-      .byte_offset (e1_byte[s]),
-      .row_first   (e1_row_first[s]),
-      .row_next    (e1_row_next[s])
+      .write           (e1_mem_write[s]),
+      .bank_map        (bank_map),
+      .base            (e1_mem_base[s]),
+      .offset          (e1_mem_offset[s]),
+      .sram_set        (e1_set[s]),
+      .predicted_banks (e1_banks[s]),
+      .window          (e1_window[s]),
+      .bank            (e1_bank[s]),
+      .byte_offset     (e1_byte[s]),
+      .row_first       (e1_row_first[s]),
+      .row_next        (e1_row_next[s])
     );
   end
 
@@ -112,21 +114,29 @@ module vdp_scratchpad (
   logic [1:0] e1_request;
   logic       conflict;
   logic       conflict_q;
+  logic       freeze_q;
 
-  assign advance    = ~conflict_q;
+  // A frozen E1 issues no request. The local flag qualifies the requests
+  // whether or not the core has already gated e1_mem_valid.
   assign e1_request = e1_mem_valid & {2{advance}};
   assign conflict   = e1_request[0] & e1_request[1] & |(e1_set[0] & e1_set[1]);
 
-  // The flag is set only when E1 advances, so a freeze never lasts two cycles
+  // The flag is set only when E1 advances, so a freeze never lasts two cycles.
+  // The core gets its own copy, which keeps its advance tree off the SRAM
+  // paths. The local copy is stored inverted so that synthesis cannot merge
+  // the two flip-flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      conflict_q <= 1'b0;
+      advance  <= 1'b1;
+      freeze_q <= 1'b0;
     end else begin
-      conflict_q <= conflict;
+      advance  <= ~conflict;
+      freeze_q <= conflict;
     end
   end
 
-  assign freeze = conflict_q;
+  assign conflict_q = ~advance;
+  assign freeze     = freeze_q;
 
   // ---------------------------------------------------------------------------
   // E2 copy of the memory operations
@@ -173,7 +183,9 @@ module vdp_scratchpad (
   // SRAM requests
   // ---------------------------------------------------------------------------
 
-  // Slot 3 comes from E1, or in a freeze cycle from the deferred E2 copy
+  // Slot 3 comes from E1, or in a freeze cycle from the deferred E2 copy. Its
+  // set in E1 ignores a conflict, because slot 2 then owns the shared SRAMs
+  // and the others only see a read that is not used.
   logic [NUM_SRAMS-1:0] slot3_set;
   logic                 slot3_write;
   logic [31:0]          slot3_wdata;
@@ -181,7 +193,7 @@ module vdp_scratchpad (
   logic [7:0]           slot3_row_first;
   logic [7:0]           slot3_row_next;
 
-  assign slot3_set       = conflict_q ? e2_set3 : (e1_request[1] & ~conflict) ? e1_set[1] : '0;
+  assign slot3_set       = conflict_q ? e2_set3 : e1_request[1] ? e1_set[1] : '0;
   assign slot3_write     = conflict_q ? e2_write3 : e1_mem_write[1];
   assign slot3_wdata     = conflict_q ? e2_wdata3 : e1_mem_wdata[1];
   assign slot3_bank      = conflict_q ? e2_bank[1] : e1_bank[1];
@@ -189,10 +201,20 @@ module vdp_scratchpad (
   assign slot3_row_next  = conflict_q ? e2_row_next3 : e1_row_next[1];
 
   logic [NUM_SRAMS-1:0] slot2_set;
-  logic [NUM_SRAMS-1:0] core_use;
 
   assign slot2_set = e1_request[0] ? e1_set[0] : '0;
-  assign core_use  = slot2_set | slot3_set;
+
+  // Window banks each slot may take, known from the low address bits. They
+  // cover the exact sets, so the DMA head can be granted before the full add.
+  logic [3:0] slot2_claim;
+  logic [3:0] slot3_claim;
+  logic [3:0] core_claim;
+  logic       buffer_claim;
+
+  assign slot2_claim  = e1_request[0] ? e1_banks[0] : 4'b0000;
+  assign slot3_claim  = conflict_q ? e2_set3[3:0] : e1_request[1] ? e1_banks[1] : 4'b0000;
+  assign core_claim   = slot2_claim | slot3_claim;
+  assign buffer_claim = |e1_request | (conflict_q & |e2_set3[5:4]);
 
   // DMA head
   logic [NUM_SRAMS-1:0] dma_access;
@@ -216,7 +238,7 @@ module vdp_scratchpad (
     .push_address   (dma_beat_address),
     .push_wdata     (dma_beat_wdata),
     .push_strobe    (dma_beat_strobe),
-    .core_use       (core_use),
+    .core_claim     (core_claim),
     .access         (dma_access),
     .access_write   (dma_write),
     .access_row     (dma_row),
@@ -245,24 +267,44 @@ module vdp_scratchpad (
   logic [NUM_SRAMS-1:0][31:0] sram_wdata;
   logic [NUM_SRAMS-1:0][31:0] sram_mask;
   logic [NUM_SRAMS-1:0][31:0] sram_rdata;
+  logic [NUM_SRAMS-1:0]       dma_side;
 
+  // The DMA-side buffer is fixed by bank_map, which keeps its pins off the
+  // address add
+  assign dma_side = {~bank_map, bank_map, 4'b0000};
+
+  // A_MEN follows the claims and the grant, which are known early. A_WEN is
+  // exact and A_REN is its inverse, so a claimed SRAM that no slot reaches
+  // does a read that nobody takes. Its word reaches the capture flip-flops
+  // only after the word they hold has been used.
   always_comb begin
     for (int i = 0; i < NUM_SRAMS; i++) begin
       logic dma_half;
       dma_half = (i == 1) || (i == 3) || (i >= 4 && dma_upper);
-      sram_request[i] = core_use[i] | dma_access[i];
-      if (slot2_set[i]) begin
+      if (dma_side[i]) begin
+        sram_request[i] = dma_access[i];
+      end else if (i >= 4) begin
+        sram_request[i] = buffer_claim;
+      end else begin
+        sram_request[i] = core_claim[i % 4] | dma_access[i];
+      end
+      if (dma_side[i]) begin
+        sram_write[i]   = dma_write;
+        sram_address[i] = dma_row;
+        sram_wdata[i]   = dma_half ? dma_upper_data : dma_lower_data;
+        sram_mask[i]    = dma_half ? dma_upper_mask : dma_lower_mask;
+      end else if (slot2_set[i]) begin
         sram_write[i]   = e1_mem_write[0];
         sram_address[i] = sram_row(i, e1_bank[0], e1_row_first[0], e1_row_next[0]);
         sram_wdata[i]   = e1_mem_wdata[0];
         sram_mask[i]    = '1;
-      end else if (slot3_set[i]) begin
-        sram_write[i]   = slot3_write;
+      end else if (i >= 4 || slot3_claim[i % 4]) begin
+        sram_write[i]   = slot3_set[i] & slot3_write;
         sram_address[i] = sram_row(i, slot3_bank, slot3_row_first, slot3_row_next);
         sram_wdata[i]   = slot3_wdata;
         sram_mask[i]    = '1;
       end else begin
-        sram_write[i]   = dma_write;
+        sram_write[i]   = dma_access[i] & dma_write;
         sram_address[i] = dma_row;
         sram_wdata[i]   = dma_half ? dma_upper_data : dma_lower_data;
         sram_mask[i]    = dma_half ? dma_upper_mask : dma_lower_mask;
