@@ -26,9 +26,10 @@ DMA_WAIT_BOUND = 34  # request accepted to response valid: 24 at the head, 10 to
 # -----------------------------------------------------------------------------
 
 B_END, B_BUNDLE, B_BARRIER, B_EPOCH, B_WAIT = 0, 1, 2, 3, 4
-D_END, D_REQ, D_BARRIER, D_EPOCH, D_WAIT, D_DRAIN = 0, 1, 2, 3, 4, 5
+D_END, D_REQ, D_BARRIER, D_EPOCH, D_WAIT, D_DRAIN, D_HOLD = 0, 1, 2, 3, 4, 5, 6
 A_END, A_WRITE, A_READ, A_POLL, A_BARRIER, A_WAIT, A_PAIR, A_POST, A_WAIT_B, A_LOOP = range(10)
-S_END, S_WAIT, S_CORE_RESET, S_CTRL_RESET, S_BARRIER = range(5)
+S_END, S_WAIT, S_CORE_RESET, S_CTRL_RESET, S_BARRIER, S_RESET_AFTER_WRITE, S_SCAN_RESET \
+    = range(7)
 
 # Bundle record flags
 BF_READY = 1          # bundle_ready must be high when presented
@@ -46,6 +47,7 @@ AF_CTRL = 64          # a loop waits for a control reset, not a core reset
 OPT_RSP_RANDOM = 1
 OPT_GAPS_RANDOM = 2
 OPT_FIGURE = 4
+OPT_RSP_AFTER_VALID = 8
 
 STATUS, CONTROL, BANK_MAP, STALL_COUNT = 0x004, 0x008, 0x00C, 0x010
 
@@ -171,6 +173,14 @@ class Case:
         self.epoch += 1
         self.bundle_rec.append(B_EPOCH << 184 | self.epoch << 160)
         self.dma_rec.append(D_EPOCH << 120 | self.epoch << 96)
+
+    def idle_epoch(self, cycles):
+        """Bundle and DMA streams idle through a reset that comes within
+        the given number of cycles."""
+        self.bundle_rec.append(B_WAIT << 184 | cycles << 160)
+        self.dma_rec.append(D_WAIT << 120 | cycles << 96)
+        self.m.core_reset()
+        self.new_epoch()
 
     # Bundle stream
     def stream(self, program, timed=True, check_latency=False, ready_check=False,
@@ -591,6 +601,38 @@ def case_mac():
                                   imm=shift | rng.choice([0, 0x20]))
                     emit(make)
 
+    # One set bit at each position from bit 15 to bit 38, so that the range
+    # check of that bit alone decides whether RDACC saturates
+    def read_accumulators(bit):
+        # Shifts just beside the one at which the value stops fitting
+        reads = [(FMT_H16, max(bit - 16, 0)), (FMT_H16, bit - 14)]
+        if bit >= 31:
+            reads += [(FMT_W32, shift | high) for shift in (max(bit - 32, 0), bit - 30)
+                      for high in (0, 0x20)]
+        for fmt, imm in reads:
+            def make(slot, fmt=fmt, imm=imm):
+                dst = free_result()
+                if dst is None:
+                    return None
+                drain.push(dst)
+                return op("RDACC", dst, fmt=fmt, imm=imm)
+            emit(make)
+
+    for bit in range(15, 31):
+        low = min(bit, 15)
+        program.set_values({4: 0x10001 << low, 5: 0x10001 << (bit - low)})
+        emit(lambda slot: op("ACCZ"))
+        emit(lambda slot: op("MACU", a=4, b=5, fmt=FMT_H16))
+        read_accumulators(bit)
+    program.set_values({4: 0x80008000, 5: 0x80008000})
+    emit(lambda slot: op("ACCZ"))
+    total = 0
+    for bit in range(31, 39):
+        while total < 1 << (bit - 30):
+            emit(lambda slot: op("MACU", a=4, b=5, fmt=FMT_H16))
+            total += 1
+        read_accumulators(bit)
+
     # Reserved operation leaves its destination alone
     program.set_values({20: 0x5A5AA5A5, 21: 0xC3C33C3C})
     program.wait([20, 21])
@@ -651,6 +693,35 @@ def case_shift():
 # -----------------------------------------------------------------------------
 # forward: every distance and class, two writers, reads inside a latency
 # -----------------------------------------------------------------------------
+
+def two_writers(program, target=8, readers=(12, 13, 14, 15), hashes=(20, 21, 22, 23)):
+    """Two slots of one bundle write the target, and every operand of the
+    bundle at distance 1, 2 or 3 reads it. The higher slot wins once its
+    latency has elapsed, the lower one before. Each read is folded into a
+    hash register of its slot."""
+    rng = random.Random(41)
+    for distance in (1, 2, 3):
+        for low in range(4):
+            for high in range(low + 1, 4):
+                for kind in ("alu", "long"):
+                    for operand in ("a", "b"):
+                        ops = empty()
+                        ops[low] = op("MOV", target, imm=rng.getrandbits(16), immsel=1)
+                        if kind == "alu":
+                            ops[high] = op("MOV", target, imm=rng.getrandbits(16), immsel=1)
+                        elif high < 2:
+                            ops[high] = op("MULLO", target, a=1, b=2, fmt=FMT_H16)
+                        else:
+                            ops[high] = op("LD", target, a=ZERO, imm=4 * rng.randrange(1024))
+                        program.add(ops)
+                        for k in range(distance - 1):
+                            program.add(empty())
+                        if operand == "a":
+                            program.add([op("OR", q, a=target, b=ZERO) for q in readers])
+                        else:
+                            program.add([op("MOV", q, b=target) for q in readers])
+                        program.add([op("XOR", h, a=h, b=q) for h, q in zip(hashes, readers)])
+
 
 def case_forward():
     case = Case("forward", 14)
@@ -730,6 +801,7 @@ def case_forward():
                 reg, _ = owed.pop(0)
                 ops[slot] = op("ST", a=ZERO, b=reg, imm=4 * drain_words[slot].pop(0))
         program.add(ops)
+    two_writers(program)
     case.stream(program, timed=True, ready_check=True)
     case.epilogue()
     return case
@@ -866,6 +938,48 @@ def case_memory():
         loads(0x1000 + 4 * rng.randrange(256), rng.randrange(0x800))
     drain_all()
 
+    # Address adds with every carry run: a carry generated at each bit and
+    # carried over each length, two runs of ones from bit 0, then random
+    # pairs, half of them ending unaligned in bank 3 so that the second word
+    # comes from the next row. The loads are folded into registers 4 to 7.
+    pairs = []
+    for start in range(12):
+        for length in range(12 - start):
+            run = ((1 << (length + 1)) - 1) << start
+            pairs.append(((run | 0xD) & 0xFFF, 1 << start))
+    for width in range(4, 13):
+        pairs.append((0x00E, (1 << width) - 1))
+        pairs.append((0x00F, (1 << width) - 2))
+    for k in range(256):
+        base = rng.getrandbits(13)
+        if k % 2:
+            row = rng.choice([rng.randrange(256), 0xFF, 0x7F, 0x3F, 0x1F, 0x0F, 0x07])
+            offset = ((row << 4 | rng.choice([0xD, 0xE, 0xF])) - base) & 0x1FFF
+        else:
+            offset = rng.getrandbits(13)
+        pairs.append((base, offset))
+    shuffled = pairs[:]
+    rng.shuffle(shuffled)
+    jobs = list(zip(pairs, shuffled))
+    for first in range(0, len(jobs), 4):
+        group = jobs[first:first + 4]
+        loaded = []
+        for half in range(0, len(group), 2):
+            moves = []
+            for (pair2, pair3), (r2, r3) in zip(group[half:half + 2], ((1, 2), (3, 8))):
+                moves += [op("MOV", r2, imm=pair2[0], immsel=1),
+                          op("MOV", r3, imm=pair3[0], immsel=1)]
+            program.add(moves + [None] * (4 - len(moves)))
+            for (pair2, pair3), (r2, r3) in zip(group[half:half + 2], ((1, 2), (3, 8))):
+                first_reg = 10 + len(loaded)
+                program.add([None, None, op("LD", first_reg, a=r2, imm=pair2[1]),
+                             op("LD", first_reg + 1, a=r3, imm=pair3[1])])
+                loaded += [first_reg, first_reg + 1]
+        program.wait(loaded)
+        for chunk in range(0, len(loaded), 4):
+            folds = [op("XOR", h, a=h, b=r) for h, r in zip((4, 5, 6, 7), loaded[chunk:chunk + 4])]
+            program.add(folds + [None] * (4 - len(folds)))
+
     # Accumulators after the freezes
     program.add([op("RDACC", 22, imm=0), op("RDACC", 23, imm=0x20), None, None])
     program.add([op("RDACC", 20, fmt=FMT_H16, imm=4), op("RDACC", 19, fmt=FMT_W32, imm=0x21),
@@ -939,7 +1053,7 @@ def alu_program(rng, length, sources=range(1, 10), results=range(10, 20), compar
 def case_dma():
     case = Case("dma", 16)
     rng = case.rng
-    case.options |= OPT_RSP_RANDOM
+    case.options |= OPT_RSP_RANDOM | OPT_RSP_AFTER_VALID
     case.rsp_low_pct = 35
     case.prologue(buffers=True)
     forced = 0
@@ -1020,6 +1134,14 @@ def case_dma():
             case.dma_write(beat, rng.getrandbits(64))
         case.dma_wait(10)
     case.stream(program, timed=False, check_latency=True)
+    case.sync()
+
+    # The receiver holds dma_rsp_ready low while more reads arrive than the
+    # response queue holds
+    case.dma_rec.append(D_HOLD << 120 | 300 << 96)
+    for k in range(20):
+        case.dma_read(rng.randrange(512))
+    case.dma_drain()
     case.dma_forced = forced
     case.epilogue(stall_exact=False, stall_at_least=case.m.core.freezes + forced)
     return case
@@ -1029,6 +1151,25 @@ def case_dma():
 # control: registers, halt, debug access and the buffer swap
 # -----------------------------------------------------------------------------
 
+def swap_tail(case, offsets=range(0, 11)):
+    """Buffer swaps whose write address arrives at every phase of a stream of
+    bursts B, B, W, B (B a buffer beat, W a window beat), 11 cycles apart.
+    Each burst leaves its last buffer beat queued behind a window beat, with
+    no buffer beat behind it. Runs while halted."""
+    rng = random.Random(71)
+    for offset in offsets:
+        case.axi_wait(offset)
+        case.axi(A_POST, BANK_MAP, case.m.memory.bank_map ^ 1, 0xF)
+        for burst in range(5):
+            for k, buffer in enumerate((1, 1, 0, 1)):
+                beat = 0x200 | rng.randrange(128) if buffer else rng.randrange(512)
+                case.dma_read(beat, gap=7 if k == 0 else 0, swap=True)
+        case.axi(A_WAIT_B)
+        case.m.registers.write(BANK_MAP, case.m.memory.bank_map ^ 1)
+        case.dma_drain()
+        case.sync()
+
+
 def case_control():
     case = Case("control", 17)
     rng = case.rng
@@ -1037,6 +1178,7 @@ def case_control():
     # Idle register map
     case.axi_read(0x000)
     case.axi_read(STATUS, mask=7)
+    case.axi_read(STATUS, mask=0xFFFFFFF8)
     case.axi_read(CONTROL)
     case.axi_read(BANK_MAP)
     case.axi_read(STALL_COUNT)
@@ -1123,6 +1265,8 @@ def case_control():
     for beat in range(0, 64, 5):
         case.dma_read(0x200 | beat)
     case.dma_drain()
+    case.sync()
+    swap_tail(case)
     case.resume()
     case.sync()
 
@@ -1214,6 +1358,26 @@ def case_reset_core():
         case.dma_read(rng.randrange(512))
     case.stream(program, timed=False)
     case.sync()
+
+    # A one-cycle reset at every distance from a halt request. The write must
+    # leave no trace after the reset, even when the slave is still waiting
+    # for it when the core comes out of reset.
+    for delay in range(12):
+        case.axi(A_WRITE, CONTROL, 1, 0xF, OKAY, flags=AF_CORE_RESET)
+        case.sys_rec.append(S_RESET_AFTER_WRITE << 24 | delay << 12 | 1)
+        case.idle_epoch(60)
+        case.sync()
+        case.axi_read(CONTROL)
+        case.axi_read(STATUS, mask=3)
+        case.sync()
+
+    # Both resets in scan mode, where the synchronizers are bypassed
+    case.sys_rec.append(S_SCAN_RESET << 24 | 3)
+    case.idle_epoch(40)
+    case.sync()
+    case.axi_read(0x000)
+    case.axi_read(CONTROL)
+    case.sync()
     case.epilogue(stall_exact=True)
     return case
 
@@ -1249,6 +1413,18 @@ def case_reset_ctrl():
     case.axi_read(CONTROL)
     case.axi_read(STATUS, mask=1)
     case.stream(program, timed=True, ready_check=True)
+
+    # Control resets after read data, DECERR and SLVERR, so that each
+    # response output has something to clear
+    for address, write in ((0x000, False), (0x800, False), (0x000, True)):
+        case.sync()
+        if write:
+            case.axi_write(address, 1)
+        else:
+            case.axi_read(address)
+        case.sync()
+        case.sys_rec.append(S_CTRL_RESET << 24 | 12)
+        case.sync()
     case.epilogue(stall_exact=True)
     return case
 

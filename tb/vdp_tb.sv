@@ -21,10 +21,12 @@ module vdp_tb;
   localparam int AXI_TIMEOUT  = 4000;
 
   localparam int B_END = 0, B_BUNDLE = 1, B_BARRIER = 2, B_EPOCH = 3, B_WAIT = 4;
-  localparam int D_END = 0, D_REQ = 1, D_BARRIER = 2, D_EPOCH = 3, D_WAIT = 4, D_DRAIN = 5;
+  localparam int D_END = 0, D_REQ = 1, D_BARRIER = 2, D_EPOCH = 3, D_WAIT = 4, D_DRAIN = 5,
+                 D_HOLD = 6;
   localparam int A_END = 0, A_WRITE = 1, A_READ = 2, A_POLL = 3, A_BARRIER = 4,
                  A_WAIT = 5, A_PAIR = 6, A_POST = 7, A_WAIT_B = 8, A_LOOP = 9;
-  localparam int S_END = 0, S_WAIT = 1, S_CORE_RESET = 2, S_CTRL_RESET = 3, S_BARRIER = 4;
+  localparam int S_END = 0, S_WAIT = 1, S_CORE_RESET = 2, S_CTRL_RESET = 3, S_BARRIER = 4,
+                 S_RESET_AFTER_WRITE = 5, S_SCAN_RESET = 6;
 
   localparam int AF_CORE_RESET = 1, AF_DATA = 2, AF_ABORT = 4, AF_HALTED = 8,
                  AF_RUN = 16, AF_AT_LEAST = 32, AF_CTRL = 64;
@@ -241,6 +243,7 @@ module vdp_tb;
   int  ctrl_assert_step;
   int  ctrl_resets;
   int  ctrl_release_step = -100;
+  bit  scan_release;
   bit  halted_window;
   int  dma_outstanding;
   int  swap_address_cycle = INF;
@@ -489,6 +492,7 @@ module vdp_tb;
 
   int dma_index;
   int dma_epoch;
+  int rsp_hold_until;
   int timed_accept [$];
   int timed_bound [$];
   int read_accept [$];
@@ -537,6 +541,10 @@ module vdp_tb;
         D_DRAIN: begin
           dma_req_valid = 1'b0;
           while (dma_outstanding != 0 && dma_epoch == core_epoch) @(negedge clk);
+          dma_index++;
+        end
+        D_HOLD: begin
+          rsp_hold_until = int'(cycle) + int'(rec[111:96]);
           dma_index++;
         end
         D_REQ: begin
@@ -630,6 +638,8 @@ module vdp_tb;
         end
 
         dma_rsp_ready = ((header[0] & 1) != 0) ? !chance(int'(header[5])) : 1'b1;
+        if ((header[0] & 8) != 0 && !dma_rsp_valid) dma_rsp_ready = 1'b0;
+        if (int'(cycle) < rsp_hold_until) dma_rsp_ready = 1'b0;
         if (dma_rsp_valid) rsp_last = dma_rsp_rdata;
         while (rsp_index < rsp_count && read_skipped[rsp_index]) rsp_index++;
         if (dma_rsp_valid && dma_rsp_ready) begin
@@ -679,7 +689,9 @@ module vdp_tb;
     if (started && !core_reset_active) begin
       int since;
       since = int'(cycle) - core_release_cycle;
-      if (since <= 2 && (bundle_ready || dma_req_ready))
+      if (scan_release && since == 1 && !(bundle_ready && dma_req_ready))
+        fail("readies not high in the first cycle after a core reset in scan mode");
+      if (!scan_release && since <= 2 && (bundle_ready || dma_req_ready))
         fail("a ready rose before the core reset synchronizer released");
       if (since == 4 && !dma_req_ready)
         fail("dma_req_ready still low four cycles after the core reset ended");
@@ -1038,6 +1050,22 @@ module vdp_tb;
 
   int sys_index;
 
+  task automatic core_reset(input int cycles);
+    scan_release = 1'b0;
+    #(period_ns * 0.2);
+    rst_core_n = 1'b0;
+    core_reset_active = 1'b1;
+    core_assert_step  = ctrl_steps;
+    core_epoch++;
+    repeat (cycles) @(negedge clk);
+    #(period_ns * 0.3);
+    rst_core_n = 1'b1;
+    core_reset_active  = 1'b0;
+    core_release_cycle = int'(cycle);
+    core_release_step  = ctrl_steps;
+    @(negedge clk);
+  endtask
+
   initial begin : sys_thread
     logic [31:0] rec;
     wait (started);
@@ -1054,19 +1082,38 @@ module vdp_tb;
           while (min_arrived() < int'(rec[23:0])) @(negedge clk);
         end
         S_WAIT: repeat (int'(rec[23:0])) @(negedge clk);
-        S_CORE_RESET: begin
+        S_CORE_RESET: core_reset(int'(rec[23:0]));
+        S_RESET_AFTER_WRITE: begin
+          // Counted from the edge that completes the next write address handshake
+          do @(negedge clk); while (!(ctrl_edge_next() && axi_awvalid && axi_awready));
+          repeat (int'(rec[23:12]) + 1) @(negedge clk);
+          core_reset(int'(rec[11:0]));
+        end
+        S_SCAN_RESET: begin
+          // Both resets with scan_mode high, so that the synchronizers pass
+          // the reset ports straight through
+          scan_mode    = 1'b1;
+          scan_release = 1'b1;
           #(period_ns * 0.2);
           rst_core_n = 1'b0;
+          rst_ctrl_n = 1'b0;
           core_reset_active = 1'b1;
+          ctrl_reset_active = 1'b1;
           core_assert_step  = ctrl_steps;
+          ctrl_assert_step  = ctrl_steps;
           core_epoch++;
+          ctrl_resets++;
           repeat (int'(rec[23:0])) @(negedge clk);
           #(period_ns * 0.3);
           rst_core_n = 1'b1;
+          rst_ctrl_n = 1'b1;
           core_reset_active  = 1'b0;
+          ctrl_reset_active  = 1'b0;
           core_release_cycle = int'(cycle);
           core_release_step  = ctrl_steps;
-          @(negedge clk);
+          ctrl_release_step  = ctrl_steps;
+          repeat (4) @(negedge clk);
+          scan_mode = 1'b0;
         end
         S_CTRL_RESET: begin
           #(period_ns * 0.2);
