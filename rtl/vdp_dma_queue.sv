@@ -235,10 +235,8 @@ module vdp_dma_queue (
 
   logic [DEPTH-1:0] entry_buffer;
 
-  always_comb begin
-    for (int k = 0; k < DEPTH; k++) begin
-      entry_buffer[k] = entry_valid[k] & entry_address[k][9];
-    end
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry_buffer
+    assign entry_buffer[k] = entry_valid[k] & entry_address[k][9];
   end
 
   assign busy        = |entry_valid | issue_read | capture_read;

@@ -50,6 +50,7 @@ module vdp_scratchpad (
     logic [31:0] lower;
     logic [23:0] upper;
     logic [55:0] pair;
+    logic [31:0] next_word;
     if (window) begin
       lower = words[bank];
     end else if (sram5) begin
@@ -57,7 +58,8 @@ module vdp_scratchpad (
     end else begin
       lower = words[4];
     end
-    upper = words[bank + 2'd1][23:0];
+    next_word = words[bank + 2'd1];
+    upper     = next_word[23:0];
     pair  = {upper, lower};
     case (byte_offset)
       2'd0:    align_word = pair[31:0];
