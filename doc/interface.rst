@@ -142,7 +142,7 @@ flip-flop at its pin.
 ----------------
 
 The table lists the registers. Reset values are those after a core reset,
-with ``NUM_REGS`` = 24.
+with ``NUM_REGS`` = 16.
 
 ============  ===========  ======  ==========  ==================================================
 Address       Name         Access  Reset       Fields

@@ -31,8 +31,11 @@ Slot       Units
            load/store unit
 =========  ===================================================================
 
-``NUM_REGS`` is a parameter of the package ``vdp_pkg``. It is 24, and every
-value from 16 to 32 is legal.
+``NUM_REGS`` is a parameter of the package ``vdp_pkg``. Every value from 16 to
+32 is legal, and the block is built with 16. The planned 24 entries gave about
+44,400 cells after synthesis (synthesis buffers removed), well above the
+32,000-cell estimate, so the smallest legal size was chosen because it comes
+nearest the estimate.
 
 The packed lanes, saturation, averaging, pack, shuffle, SAD and
 multiply-accumulate operations follow "Research on the Instruction Set of an

@@ -17,7 +17,11 @@ from vdp_model import (  # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 
-ZERO = 31            # index above NUM_REGS, reads as 0
+# Index 31 reads as 0. With 32 entries it is a real register, so no program
+# writes it and it keeps its reset value.
+ZERO = 31
+TOP = min(NUM_REGS, ZERO)
+OUTSIDE = list(range(NUM_REGS, 32))
 LATENCY_BOUND = 8
 DMA_WAIT_BOUND = 34  # request accepted to response valid: 24 at the head, 10 to cross
 
@@ -74,6 +78,12 @@ def edge_value(rng):
     return out
 
 
+def spare(k=0):
+    """An index outside the file whose writes are discarded, else r0."""
+    choices = [r for r in OUTSIDE if r != ZERO]
+    return choices[k % len(choices)] if choices else 0
+
+
 def op(name, dst=0, a=ZERO, b=ZERO, fmt=FMT_W32, imm=0, immsel=0):
     return Op(opcode(name, fmt, immsel), dst, a, b, imm)
 
@@ -118,6 +128,8 @@ class Program:
             if item is None:
                 continue
             latency, writes, _ = op_class(slot, item)
+            if writes and TOP <= item.dst < NUM_REGS:
+                raise AssertionError(f"bundle {now} writes r{item.dst}, kept at 0")
             if writes:
                 self.ready[item.dst] = max(self.ready[item.dst], now + latency)
         self.bundles.append(Bundle(ops))
@@ -455,9 +467,9 @@ def case_alu():
     rng = case.rng
     case.prologue()
     program = Program()
-    sources = list(range(1, 10))
+    sources = list(range(1, 7))
     program.set_values({r: edge_value(rng) for r in sources})
-    results = list(range(10, 24))
+    results = list(range(7, TOP))
     drain = Drain()
     names = list(ALU_OPS)
     count = 0
@@ -469,7 +481,7 @@ def case_alu():
         rng.shuffle(free)
         chosen = []
         readable = [r for r in sources + results if program.readable([r]) and r not in chosen] \
-            + [ZERO, 24, 29]
+            + [ZERO] + OUTSIDE[:2]
         for slot in range(4):
             if ops[slot] is not None:
                 continue
@@ -481,8 +493,8 @@ def case_alu():
             readable = [r for r in readable if r != dst]
             ops[slot] = random_alu(rng, dst, readable or [ZERO], code)
             chosen.append(dst)
-            if rng.random() < 0.05:
-                ops[slot].dst = rng.choice([24, 27, 31])
+            if OUTSIDE and rng.random() < 0.05:
+                ops[slot].dst = rng.choice(OUTSIDE[:1] + OUTSIDE[-2:])
             else:
                 drain.push(dst)
         program.add(ops)
@@ -492,7 +504,8 @@ def case_alu():
 
     # Every operation and format in every slot, folded into one sum per slot.
     # Additions and XORs alternate, so that two equal errors rarely cancel.
-    hashes = [20, 21, 22, 23]
+    hashes = list(range(TOP - 4, TOP))
+    scratch = results[:4]
     program.set_values({r: 0 for r in hashes})
     jobs = [(name, fmt, immsel) for name in names for fmt in range(4) for immsel in (0, 1, 0, 0)]
     for round_index in range(2 * len(jobs)):
@@ -501,12 +514,12 @@ def case_alu():
         ops = empty()
         for slot in range(4):
             name, fmt, immsel = jobs[(round_index + 17 * slot) % len(jobs)]
-            ops[slot] = op(name, 10 + slot, a=rng.choice(sources), b=rng.choice(sources),
+            ops[slot] = op(name, scratch[slot], a=rng.choice(sources), b=rng.choice(sources),
                            fmt=fmt, imm=rng.choice([rng.getrandbits(16), 0x8000, 0x7FFF, 0xFFFF]),
                            immsel=immsel)
         program.add(ops)
         fold = "ADD" if round_index % 3 else "XOR"
-        program.add([op(fold, hashes[s], a=hashes[s], b=10 + s) for s in range(4)])
+        program.add([op(fold, hashes[s], a=hashes[s], b=scratch[s]) for s in range(4)])
     case.stream(program, timed=True, ready_check=True)
     case.epilogue()
     return case
@@ -525,12 +538,12 @@ def case_mac():
     rng = case.rng
     case.prologue()
     program = Program()
-    sources = list(range(1, 12))
+    sources = list(range(1, 10))
     values = {r: (MAC_EDGES[r - 1] if r - 1 < len(MAC_EDGES) else edge_value(rng))
               for r in sources}
     program.set_values(values)
     drain = Drain()
-    results = list(range(12, 24))
+    results = list(range(10, TOP))
 
     def free_result():
         for r in results:
@@ -634,11 +647,12 @@ def case_mac():
         read_accumulators(bit)
 
     # Reserved operation leaves its destination alone
-    program.set_values({20: 0x5A5AA5A5, 21: 0xC3C33C3C})
-    program.wait([20, 21])
-    program.add([op("MACRSV", 20, a=1, b=2), op("MACRSV", 21, a=1, b=2), None, None])
-    program.add(empty())
     flush_drain(program, drain)
+    kept = results[:2]
+    program.set_values({kept[0]: 0x5A5AA5A5, kept[1]: 0xC3C33C3C})
+    program.wait(kept)
+    program.add([op("MACRSV", kept[0], a=1, b=2), op("MACRSV", kept[1], a=1, b=2), None, None])
+    program.add(empty())
     case.stream(program, timed=True, ready_check=True)
     case.epilogue()
     return case
@@ -653,11 +667,11 @@ def case_shift():
     rng = case.rng
     case.prologue()
     program = Program()
-    sources = list(range(1, 12))
+    sources = list(range(1, 8))
     program.set_values({r: edge_value(rng) for r in sources})
     drain = Drain()
     names = ["SHL", "SHLSS", "SHRL", "SHRA", "SHRAR", "PACKSS", "PACKUS", "SHUF"]
-    pool = list(range(12, 24))
+    pool = list(range(8, TOP))
     count = 0
     while drain.left() > 4 and count < 640:
         # Shift bundle, then a store bundle two slots later
@@ -694,7 +708,7 @@ def case_shift():
 # forward: every distance and class, two writers, reads inside a latency
 # -----------------------------------------------------------------------------
 
-def two_writers(program, target=8, readers=(12, 13, 14, 15), hashes=(20, 21, 22, 23)):
+def two_writers(program, target=5, readers=(8, 9, 10, 11), hashes=(12, 13, 14, 15)):
     """Two slots of one bundle write the target, and every operand of the
     bundle at distance 1, 2 or 3 reads it. The higher slot wins once its
     latency has elapsed, the lower one before. Each read is folded into a
@@ -730,14 +744,14 @@ def case_forward():
 
     # Known values first, in a program of its own
     setup = Program()
-    base = {r: rng.getrandbits(32) for r in range(1, 8)}
+    base = {r: rng.getrandbits(32) for r in range(1, 5)}
     setup.set_values(base)
     case.stream(setup)
     case.sync()
 
     program = Program(allow_shadow=True)
-    targets = [8, 9, 10, 11, 26]
-    collect = list(range(12, 24))
+    targets = [5, 6, 7, 8, spare(10)]
+    collect = list(range(9, TOP))
     drain_words = {2: [w for w in range(1024) if w & 3 in (0, 1)],
                    3: [w for w in range(1024) if w & 3 in (2, 3)]}
     owed = []   # (reg, bundle index when readable)
@@ -749,15 +763,15 @@ def case_forward():
         if kind == "alu":
             return op("MOV", dst, imm=rng.getrandbits(16), immsel=1, fmt=rng.choice([0, 1, 2]))
         if kind == "mul":
-            return op(rng.choice(["MULLO", "MULHU", "MULHS"]), dst, a=rng.randrange(1, 8),
-                      b=rng.randrange(1, 8), fmt=rng.randrange(4))
+            return op(rng.choice(["MULLO", "MULHU", "MULHS"]), dst, a=rng.randrange(1, 5),
+                      b=rng.randrange(1, 5), fmt=rng.randrange(4))
         if kind == "rdacc":
             return op("RDACC", dst, fmt=FMT_H16, imm=rng.randrange(8))
         if kind == "sad":
-            return op("SAD", dst, a=rng.randrange(1, 8), b=rng.randrange(1, 8), fmt=FMT_B8)
+            return op("SAD", dst, a=rng.randrange(1, 5), b=rng.randrange(1, 5), fmt=FMT_B8)
         if kind == "shift":
-            return op(rng.choice(["SHL", "SHRA", "SHUF"]), dst, a=rng.randrange(1, 8),
-                      b=rng.randrange(1, 8), imm=rng.getrandbits(16), fmt=rng.randrange(3))
+            return op(rng.choice(["SHL", "SHRA", "SHUF"]), dst, a=rng.randrange(1, 5),
+                      b=rng.randrange(1, 5), imm=rng.getrandbits(16), fmt=rng.randrange(3))
         address = 4 * rng.randrange(1024) if slot == 2 else 0
         return op("LD", dst, a=ZERO, imm=address)
 
@@ -819,7 +833,7 @@ def case_memory():
     program.set_values({1: 0x12340000, 2: 0x00001000, 3: 0xFFFFFC00, 4: rng.getrandbits(32),
                         5: 0x00010203, 6: 0x80808080, 7: rng.getrandbits(32),
                         8: 0x0000FFF0})
-    load_regs = list(range(10, 22))
+    load_regs = list(range(10, 16))
     result_words = {2: [w for w in range(512, 1024) if w & 3 in (0, 1)],
                     3: [w for w in range(512, 1024) if w & 3 in (2, 3)]}
     pending = []
@@ -829,7 +843,7 @@ def case_memory():
         """Compare in one of slots 0 and 1, MAC or SAD in the other."""
         side = state["side"]
         state["side"] ^= 1
-        compare = op(rng.choice(["CMPEQ", "CMPGTS", "CMPGTU"]), rng.choice([22, 23]),
+        compare = op(rng.choice(["CMPEQ", "CMPGTS", "CMPGTU"]), rng.choice([0, spare()]),
                      a=rng.choice([4, 5, 6, 7]), b=rng.choice([4, 5, 6, 7, ZERO]),
                      fmt=rng.randrange(3))
         mac = op(rng.choice(["SADA", "MACS", "MACU", "SADA"]), a=rng.choice([4, 5, 6, 7]),
@@ -961,8 +975,8 @@ def case_memory():
     shuffled = pairs[:]
     rng.shuffle(shuffled)
     jobs = list(zip(pairs, shuffled))
-    for first in range(0, len(jobs), 4):
-        group = jobs[first:first + 4]
+    for first in range(0, len(jobs), 2):
+        group = jobs[first:first + 2]
         loaded = []
         for half in range(0, len(group), 2):
             moves = []
@@ -981,8 +995,8 @@ def case_memory():
             program.add(folds + [None] * (4 - len(folds)))
 
     # Accumulators after the freezes
-    program.add([op("RDACC", 22, imm=0), op("RDACC", 23, imm=0x20), None, None])
-    program.add([op("RDACC", 20, fmt=FMT_H16, imm=4), op("RDACC", 19, fmt=FMT_W32, imm=0x21),
+    program.add([op("RDACC", 10, imm=0), op("RDACC", 11, imm=0x20), None, None])
+    program.add([op("RDACC", 12, fmt=FMT_H16, imm=4), op("RDACC", 13, fmt=FMT_W32, imm=0x21),
                  None, None])
     case.stream(program, timed=True, check_latency=True)
     case.epilogue(stall_exact=True)
@@ -993,8 +1007,8 @@ def case_memory():
 # Kernels shared by several cases
 # -----------------------------------------------------------------------------
 
-def hash_kernel(program, rng, addresses2, addresses3, beside=None, hash_regs=(20, 21),
-                ring=range(1, 13)):
+def hash_kernel(program, rng, addresses2, addresses3, beside=None, hash_regs=(9, 10),
+                ring=range(1, 9)):
     """Loads in slots 2 and 3, folded into two XOR registers three bundles
     later, so that every loaded word reaches the register file."""
     ring = list(ring)
@@ -1024,7 +1038,7 @@ def hash_kernel(program, rng, addresses2, addresses3, beside=None, hash_regs=(20
         program.add(ops)
 
 
-def alu_program(rng, length, sources=range(1, 10), results=range(10, 20), compare_rate=0.2):
+def alu_program(rng, length, sources=range(1, 8), results=range(8, TOP), compare_rate=0.2):
     program = Program()
     sources = list(sources)
     results = list(results)
@@ -1074,12 +1088,12 @@ def case_dma():
 
     # Window traffic into the banks of a search kernel
     program = Program()
-    program.set_values({13: rng.getrandbits(32), 14: rng.getrandbits(32)})
+    program.set_values({11: rng.getrandbits(32), 12: rng.getrandbits(32)})
     lines = [rng.randrange(0x7F0) for _ in range(300)]
     buffer = [0x1000 + 4 * rng.randrange(256) for _ in range(300)]
     hash_kernel(program, rng, lines, buffer,
-                beside=lambda k: op("SADA", a=13, b=14, fmt=k % 2))
-    program.add([op("RDACC", 22), None, None, None])
+                beside=lambda k: op("SADA", a=11, b=12, fmt=k % 2))
+    program.add([op("RDACC", 13), None, None, None])
     for k in range(120):
         beat = 256 + rng.randrange(256)
         if rng.random() < 0.5:
@@ -1093,7 +1107,7 @@ def case_dma():
     program = Program()
     rows = [rng.randrange(128) for _ in range(900)]
     hash_kernel(program, rng, [16 * r + 1 for r in rows], [16 * r + 9 for r in rows],
-                hash_regs=(18, 19))
+                hash_regs=(13, 14))
     case.dma_wait(40)
     for k in range(6):
         beat = 256 + rng.randrange(256)
@@ -1109,7 +1123,7 @@ def case_dma():
     # Slot 3 loads bank 0 in every bundle while the DMA reads beat 0
     program = Program()
     rows = [rng.randrange(128) for _ in range(500)]
-    hash_kernel(program, rng, [None] * len(rows), [16 * r for r in rows], hash_regs=(16, 17))
+    hash_kernel(program, rng, [None] * len(rows), [16 * r for r in rows], hash_regs=(15, 14))
     case.dma_wait(40)
     for beat in (0, 2, 0, 4, 6):
         case.dma_read(beat, bound=DMA_WAIT_BOUND)
@@ -1121,10 +1135,10 @@ def case_dma():
 
     # Every bundle conflicts on bank 0 and a DMA beat needs bank 0
     program = Program()
-    program.set_values({13: 0x01020304, 14: 0x01020304})
+    program.set_values({11: 0x01020304, 12: 0x01020304})
     pairs = [rng.sample(range(128), 2) for _ in range(400)]
     hash_kernel(program, rng, [16 * a for a, _ in pairs], [16 * b for _, b in pairs],
-                beside=lambda k: op("CMPEQ", 15, a=13, b=14, fmt=k % 3), hash_regs=(20, 21))
+                beside=lambda k: op("CMPEQ", 13, a=11, b=12, fmt=k % 3), hash_regs=(9, 10))
     case.dma_wait(30)
     for k in range(8):
         beat = 256 + 2 * rng.randrange(128)
@@ -1229,12 +1243,12 @@ def case_control():
     case.halt()
     case.axi_read(STATUS, mask=7)
     case.check_registers()
-    values = {r: rng.getrandbits(32) for r in (1, 2, 3, 6, 23)}
+    values = {r: rng.getrandbits(32) for r in (1, 2, 3, 6, TOP - 1)}
     for r, v in values.items():
         case.axi_write(reg_address(r), v)
     case.axi_write(reg_address(7), 0xDEADBEEF, strobe=0x7)
-    case.axi_write(reg_address(24), 0xDEADBEEF)
-    case.axi_write(reg_address(31), 0xDEADBEEF)
+    for index in OUTSIDE[:1] + OUTSIDE[-1:]:
+        case.axi_write(reg_address(index), 0xDEADBEEF)
     case.check_registers(range(0, 8))
     old = case.m.core.regs[5]
     new = rng.getrandbits(32)
@@ -1275,8 +1289,9 @@ def case_control():
     words = rng.sample(range(128), 96)
     hash_kernel(program, rng, [4 * rng.randrange(1024) for _ in words],
                 [0x1000 + 4 * w for w in words],
-                beside=lambda k: op("CMPGTS", 22, a=2, b=3, fmt=k % 3), ring=range(8, 16))
-    program.add([op("ADD", 23, a=23, b=6), op("SUB", 6, a=1, b=2), None, None])
+                beside=lambda k: op("CMPGTS", 0, a=2, b=3, fmt=k % 3), hash_regs=(4, 5),
+                ring=range(8, 16))
+    program.add([op("ADD", 7, a=7, b=6), op("SUB", 6, a=1, b=2), None, None])
     case.stream(program, timed=True)
     case.epilogue(stall_exact=True)
     return case
@@ -1290,11 +1305,11 @@ def reset_traffic_program(case, rng, length):
     """ALU, MAC, loads and stores that write back what they loaded."""
     program = Program()
     program.set_values({r: edge_value(rng) for r in range(1, 9)})
-    ring = list(range(9, 17))
+    ring = list(range(9, 15))
     owed = []
     for k in range(length):
         ops = empty()
-        ops[0] = random_alu(rng, 17 + k % 3, list(range(1, 9)),
+        ops[0] = random_alu(rng, (15, 0, spare())[k % 3], list(range(1, 9)),
                             rng.choice(["CMPEQ", "CMPGTU", "ADD", "AVGU"]))
         ops[1] = op(rng.choice(["MACS", "MACU", "SADA"]), a=rng.randrange(1, 9),
                     b=rng.randrange(1, 9), fmt=rng.randrange(2))
@@ -1349,7 +1364,7 @@ def case_reset_core():
     case.axi_read(BANK_MAP)
     program = Program()
     program.add([op("RDACC", 1, fmt=FMT_H16), op("RDACC", 2, fmt=FMT_W32, imm=0x20), None, None])
-    program.add([op("MOV", 3, b=9), op("OR", 4, a=12, b=17), None, None])
+    program.add([op("MOV", 3, b=9), op("OR", 4, a=12, b=15), None, None])
     program.add([op("CMPEQ", 5, a=3, b=4), None, None, None])
     body = reset_traffic_program(case, rng, 60)
     for bundle, gap in zip(body.bundles, body.gaps):
@@ -1442,9 +1457,9 @@ def workload_program(rng, candidates):
     the candidate's parity accumulates; the other slot reads back the
     previous candidate's sum and keeps the best."""
     program = Program()
-    best, total = 22, 23
-    base = (20, 21)
-    sads = (18, 19)
+    best, total = 13, 14
+    base = (11, 12)
+    sads = (9, 10)
     program.set_values({best: 0xFFFFFFFF, total: 0,
                         base[0]: candidates[0], base[1]: candidates[1]})
     program.add([op("ACCZ"), op("ACCZ"), None, None])
@@ -1473,7 +1488,7 @@ def workload_program(rng, candidates):
                 elif j == 4:
                     ops[previous] = op("ACCZ")
                 elif j == 6:
-                    ops[previous] = op("CMPGTU", 17, a=best, b=sads[previous])
+                    ops[previous] = op("CMPGTU", 15, a=best, b=sads[previous])
                 elif j == 7:
                     ops[previous] = op("MINU", best, a=best, b=sads[previous])
                 elif j == 8:
@@ -1550,10 +1565,9 @@ def random_case(seed):
     case.gap_pct = 10
     case.prologue(buffers=True)
     program = Program()
-    sources = list(range(1, 9))
+    sources = list(range(1, 8))
     program.set_values({r: edge_value(rng) for r in sources})
-    program.set_values({9: 0x00000000, 10: 0x00001000})
-    results = list(range(11, 24))
+    results = list(range(8, TOP))
     drain = Drain(0, 768)
     names_alu = list(ALU_OPS)
     names_mac = ["MULLO", "MULHS", "MULHU", "SAD", "RDACC"]

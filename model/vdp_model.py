@@ -3,9 +3,26 @@
 # vdp_model.py : Rangeley-VDP bit-exact and bundle-level reference model
 # =============================================================================
 
+import os
+import re
 import sys
 
-NUM_REGS = 24
+PACKAGE = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                       "rtl", "vdp_pkg.sv")
+
+
+def package_parameter(name, path=PACKAGE):
+    pattern = re.compile(r"^\s*parameter\s+int\s+" + name + r"\s*=\s*(\d+)\s*;", re.M)
+    found = pattern.findall(open(path).read())
+    if len(found) != 1:
+        raise SystemExit(f"{path}: expected one parameter {name}, found {len(found)}")
+    return int(found[0])
+
+
+# Register file size follows the RTL package
+NUM_REGS = package_parameter("NUM_REGS")
+if not 16 <= NUM_REGS <= 32:
+    raise SystemExit(f"NUM_REGS = {NUM_REGS} is outside 16 to 32")
 ACC_BITS = 40
 MASK32 = 0xFFFFFFFF
 ACC_MASK = (1 << ACC_BITS) - 1

@@ -8,7 +8,7 @@ package vdp_pkg;
   // Sizes
   // ---------------------------------------------------------------------------
 
-  parameter int NUM_REGS    = 24;
+  parameter int NUM_REGS    = 16;
   parameter int NUM_SLOTS   = 4;
   parameter int REG_BITS    = 5;
   parameter int IMM_BITS    = 16;

@@ -59,6 +59,14 @@ def show_log(log, limit=20):
         print("  " + line)
 
 
+def register_count(rtl_dir):
+    package = os.path.join(os.path.abspath(rtl_dir) if rtl_dir else os.path.join(ROOT, "rtl"),
+                           "vdp_pkg.sv")
+    found = re.findall(r"^\s*parameter\s+int\s+NUM_REGS\s*=\s*(\d+)\s*;",
+                       open(package).read(), re.M)
+    return int(found[0]) if len(found) == 1 else None
+
+
 def rtl_sources(rtl_dir):
     design = json.load(open(os.path.join(ROOT, "design.json")))
     sources = []
@@ -130,8 +138,13 @@ def main(argv):
               + (" through Yosys" if args.yosys else ""))
 
     # Compile
+    registers = register_count(args.rtl_dir)
+    if registers is None:
+        print("xcheck: no NUM_REGS parameter in vdp_pkg.sv")
+        return closing(0, 1)
     image = os.path.join(out, "xcheck.vvp")
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "vdp_xcheck_tb", "-o", image, BENCH]
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "vdp_xcheck_tb",
+               f"-Pvdp_xcheck_tb.NUM_REGS={registers}", "-o", image, BENCH]
     command += design
     for model in SRAM_MODELS + CELL_MODELS:
         command += ["-l", model]

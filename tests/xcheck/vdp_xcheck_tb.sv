@@ -4,7 +4,10 @@
 
 `timescale 1ns/1ps
 
-module vdp_xcheck_tb;
+module vdp_xcheck_tb #(
+  // Set from rtl/vdp_pkg.sv by run_xcheck.py, and 0 fails the ID check
+  parameter int NUM_REGS = 0
+);
 
   // ---------------------------------------------------------------------------
   // Timing of the run, in core cycles
@@ -405,7 +408,7 @@ module vdp_xcheck_tb;
 
     // Control registers, a halt and a debug access
     axi_read(12'h000, data);
-    expect_value("ID", data, 32'h5644_0118);
+    expect_value("ID", data, {16'h5644, 8'h01, 2'b00, 6'(NUM_REGS)});
     axi_write(12'h008, 32'h1);
     tries = 0;
     do begin
