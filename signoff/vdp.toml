@@ -6,9 +6,9 @@ include = "signoff/vdp.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb   = "build/flow/results/final.odb"
-gds   = "build/flow/results/final.gds"
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/9_final.odb"
+gds   = "build/flow/vdp.gds"
 
 # Modes
 

@@ -1,0 +1,128 @@
+# =============================================================================
+# Makefile : Synthesis and physical flow for vdp
+# =============================================================================
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+
+# Eight threads suit a full run on a free machine; four while it is shared.
+FLOW_BUILD ?= build/flow
+RTL_DIR    ?= rtl
+THREADS    ?= 4
+PYTHON     ?= python3
+
+ORFS_WORK  := $(FLOW_BUILD)/orfs
+ORFS_OUT   := $(ORFS_WORK)/results/ihp-sg13g2/vdp/base
+OPENROAD   := nice openroad -exit -no_init -threads $(THREADS)
+LOGS       := $(FLOW_BUILD)/logs
+
+export FLOW_BUILD THREADS PYTHON RTL_DIR
+
+RTL        := $(wildcard $(RTL_DIR)/*.sv)
+SETUP      := flow/setup.tcl flow/report.tcl constraints/func.sdc
+
+# Runs one stage script and keeps its log.
+define stage
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
+endef
+
+.DELETE_ON_ERROR:
+
+.PHONY: synth floorplan scan pdn place cts groute route gds ci-flow check-flow clean-flow
+
+synth:     $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+scan:      $(FLOW_BUILD)/3_scan.odb
+pdn:       $(FLOW_BUILD)/4_pdn.odb
+place:     $(FLOW_BUILD)/5_place.odb
+cts:       $(FLOW_BUILD)/6_cts.odb
+groute:    $(FLOW_BUILD)/7_groute.odb
+route:     $(FLOW_BUILD)/8_route.odb
+gds:       $(FLOW_BUILD)/vdp.gds
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# ORFS keeps its own timestamps, so its synthesis outputs are cleared first
+# to follow changes in the settings as well as in the sources.
+$(FLOW_BUILD)/1_synth.v: $(RTL) flow/config.mk constraints/func.sdc
+	@mkdir -p $(LOGS)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ORFS_WORK)) \
+	    RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$(THREADS) clean_synth
+	nice $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ORFS_WORK)) \
+	    RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$(THREADS) synth 2>&1 | tee $(LOGS)/synth.log
+	cp $(ORFS_OUT)/1_2_yosys.v $@
+	@mkdir -p $(FLOW_BUILD)/reports
+	cp $(ORFS_WORK)/reports/ihp-sg13g2/vdp/base/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
+
+# -----------------------------------------------------------------------------
+# Physical stages
+# -----------------------------------------------------------------------------
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl flow/pins.py $(RTL_DIR)/vdp.sv $(SETUP)
+	$(call stage,floorplan)
+
+$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/2_floorplan.odb flow/scan_replace.tcl $(SETUP)
+	$(call stage,scan_replace)
+
+$(FLOW_BUILD)/4_pdn.odb: $(FLOW_BUILD)/3_scan.odb flow/pdn.tcl $(SETUP)
+	$(call stage,pdn)
+
+$(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(SETUP)
+	$(call stage,place)
+
+$(FLOW_BUILD)/6_tree.odb: $(FLOW_BUILD)/5_place.odb flow/cts.tcl $(SETUP)
+	$(call stage,cts)
+
+$(FLOW_BUILD)/6_hold_fast.odb: $(FLOW_BUILD)/6_tree.odb flow/hold.tcl $(SETUP)
+	@mkdir -p $(LOGS)
+	HOLD_CORNER=fast HOLD_FROM=6_tree HOLD_TO=6_hold_fast $(OPENROAD) flow/hold.tcl 2>&1 | tee $(LOGS)/hold_fast.log
+
+$(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/6_hold_fast.odb flow/hold.tcl $(SETUP)
+	@mkdir -p $(LOGS)
+	HOLD_CORNER=slow HOLD_FROM=6_hold_fast HOLD_TO=6_cts $(OPENROAD) flow/hold.tcl 2>&1 | tee $(LOGS)/hold_slow.log
+
+$(FLOW_BUILD)/7_groute.odb: $(FLOW_BUILD)/6_cts.odb flow/global_route.tcl $(SETUP)
+	$(call stage,global_route)
+
+$(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/7_groute.odb flow/detail_route.tcl $(SETUP)
+	$(call stage,detail_route)
+
+$(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_route.odb flow/finish.tcl $(SETUP)
+	$(call stage,finish)
+
+# klayout finds the LEFs relative to the DEF's folder, so the technology file
+# is written there.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+$(FLOW_BUILD)/vdp.gds: $(FLOW_BUILD)/9_final.odb
+	cp $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOW_BUILD)/klayout_tech.lef
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	    --output $(FLOW_BUILD)/klayout.lyt --reference-dir $(FLOW_BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map \
+	    --lef-files $(FLOW_BUILD)/klayout_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+	nice klayout -zz -rd design_name=vdp -rd in_def=$(FLOW_BUILD)/9_final.def \
+	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds" \
+	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+check-flow: $(FLOW_BUILD)/5_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# The flow through global placement, failing on a constraint that matches
+# nothing, an unconstrained endpoint, an illegal macro or an open supply pin.
+ci-flow: $(FLOW_BUILD)/5_place.odb
+	@if grep -E 'STA-[0-9]+\] .* not found' $(LOGS)/*.log; then \
+	    echo "ci-flow: a constraint matches nothing"; exit 1; fi
+	@if [ -s $(FLOW_BUILD)/reports/place_unconstrained.txt ]; then cat $(FLOW_BUILD)/reports/place_unconstrained.txt; \
+	    echo "ci-flow: unconstrained endpoints after placement"; exit 1; fi
+	$(MAKE) check-flow
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,57 @@
+# =============================================================================
+# cts.tcl : Clock tree and setup repair
+# =============================================================================
+
+set corners slow
+source flow/setup.tcl
+load_stage 5_place
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The tree builder roots a separate tree at every SDC clock, which left the
+# control clock 2 ns behind the core clock. Without the generated clock the
+# control clock gate is a gated branch of the core tree, balanced with it.
+delete_generated_clock [get_clocks clk_ctrl]
+
+# The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold at
+# most eight sinks.
+set_wire_rc -clock -layer Metal4
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 -apply_ndr none
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+
+# -----------------------------------------------------------------------------
+# Setup repair
+# -----------------------------------------------------------------------------
+
+# The port budgets move with the tree, so the constraints are read again
+# with the tree built before any repair.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+global_connect
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+source flow/report.tcl
+report_stage cts
+report_clock_skew > $build/reports/cts_skew.rpt
+
+save_stage 6_tree

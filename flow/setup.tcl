@@ -1,0 +1,69 @@
+# =============================================================================
+# setup.tcl : Corners, libraries and parasitics for every stage
+# =============================================================================
+
+set build        $::env(FLOW_BUILD)
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram         RM_IHPSG13_1P_256x32_c2_bm_bist
+
+set_thread_count $::env(THREADS)
+file mkdir $build/reports
+
+# -----------------------------------------------------------------------------
+# Corners
+# -----------------------------------------------------------------------------
+
+# With both corners in one session, a generated clock takes the slow
+# corner's latency up to its source in fast analysis too, which shows hold
+# misses on the control clock that do not exist. Hold is therefore repaired
+# and reported in a session that loads the fast corner alone.
+if {![info exists corners]} {
+    set corners {slow fast}
+}
+set corner_files {
+    slow {sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C}
+}
+define_corners {*}$corners
+foreach corner $corners {
+    lassign [dict get $corner_files $corner] cells macro
+    read_liberty -corner $corner $platform_dir/lib/$cells.lib
+    read_liberty -corner $corner $sram_dir/lib/$sram$macro.lib
+}
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+# The scan controls are left free in the flow. Under case analysis the
+# repair steps would neither buffer their trees (every flop's enable) nor fix
+# hold on the shift paths. Sign-off holds them in each mode.
+proc read_constraints {} {
+    read_sdc constraints/func.sdc
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+
+# Every stage but the first starts from the previous stage's database. Once
+# the tree is built, the port budgets count from the registers' mean clock
+# arrival, which the constraints find only with clock_tree_built set.
+proc load_stage {name {tree 0}} {
+    global build
+    read_db $build/$name.odb
+    set ::clock_tree_built $tree
+    read_constraints
+    if {$tree} {
+        set_propagated_clock [all_clocks]
+    }
+    source $::platform_dir/setRC.tcl
+    set_dont_use $::fixed_cells
+}
+
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb
+}
+
+# Cells that no repair step may choose
+set fixed_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp
+                 sg13g2_fill_* sg13g2_decap_*}
