@@ -29,7 +29,8 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan pdn place cts groute route gds ci-flow check-flow clean-flow
+.PHONY: synth floorplan scan pdn place cts groute route gds ci-flow check-flow clean-flow \
+        bench xcheck early ci
 
 synth:     $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -126,3 +127,23 @@ ci-flow: $(FLOW_BUILD)/5_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# -----------------------------------------------------------------------------
+# Verification and continuous integration
+# -----------------------------------------------------------------------------
+
+SIGNOFF_OUT := build/signoff
+
+bench:
+	signoff run signoff/vdp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/bench
+
+xcheck:
+	$(PYTHON) tests/xcheck/run_xcheck.py --out build/xcheck
+
+early: $(FLOW_BUILD)/5_place.odb
+	signoff run signoff/vdp.toml --early $(FLOW_BUILD)/5_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/early
+
+cases:
+	$(PYTHON) model/generate_cases.py
+
+ci: bench xcheck ci-flow early

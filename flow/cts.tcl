@@ -37,7 +37,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# No rebuffering move, as at placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
 global_connect
 
 set_placement_padding -global -left 1 -right 1

@@ -35,6 +35,11 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 
 estimate_parasitics -placement
 repair_design
+
+# Setup is repaired here already, so that the placed database shows what the
+# netlist can reach before the tree is built. The rebuffering move is left out
+# because it strung 45 buf_1 cells onto one SAD input in an earlier run.
+repair_timing -setup -sequence "unbuffer,sizeup,swap,clone,split"
 global_connect
 
 set_placement_padding -global -left 1 -right 1

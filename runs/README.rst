@@ -1,0 +1,27 @@
+==========
+Run Record
+==========
+
+1. Runs
+=======
+
+Each row is one run of the flow on the full-size design. WNS, TNS and hold
+are at the slow corner after the stage reached (fast-corner hold in
+brackets), with placement parasitics up to the clock tree. Area is the
+standard-cell area without fill. A record of each run that decided something
+sits beside this file.
+
+=====  ==========================  ==============  ========  =========  ===============  ========  =====  ==========
+Run    RTL / flow                  Stage reached   WNS (ns)  TNS (ns)   Hold (ns)        Overflow  DRC    Area (um2)
+=====  ==========================  ==============  ========  =========  ===============  ========  =====  ==========
+r01    9be1c6c / not committed     placement       -3.893    -2743.4    0.053 (-0.010)   not run   --     860,225
+r02    a9fe6dc / 05c1e25           placement       -1.198    -224.4     0.032 (-0.019)   not run   --     807,263
+r03    a9fe6dc / see record        placement       -0.932    -100.3     0.032 (-0.019)   not run   --     809,498
+=====  ==========================  ==============  ========  =========  ===============  ========  =====  ==========
+
+2. Records
+==========
+
+- r01_first_placement.rst: ripple-mapped ALU, exact DMA grant, long unit paths
+- r02_num_regs_16.rst: 16 register file entries and the new paths
+- r03_place_repair.rst: setup repair at placement, rebuffering chains
