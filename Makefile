@@ -30,7 +30,7 @@ endef
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan scan pdn place cts groute route gds ci-flow check-flow clean-flow \
-        bench xcheck early ci
+        bench xcheck early ci cases picture
 
 synth:     $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -147,3 +147,9 @@ cases:
 	$(PYTHON) model/generate_cases.py
 
 ci: bench xcheck ci-flow early
+
+# Placement picture for the README
+picture: $(FLOW_BUILD)/5_place.odb
+	STAGE_DB=$< STAGE_DEF=$(FLOW_BUILD)/5_place.def $(OPENROAD) scripts/write_def.tcl
+	$(PYTHON) scripts/layout_image.py $(FLOW_BUILD)/5_place.def doc/layout_place.png \
+	    $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
