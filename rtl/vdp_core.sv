@@ -153,6 +153,7 @@ module vdp_core
   logic [3:0]                       rd_memory;
   logic [3:0]                       rd_store;
   logic [3:0]                       rd_use_imm;
+  logic [3:0]                       rd_invert_b;
   logic [3:0][31:0]                 rd_imm_operand;
   logic [3:0][ALU_CONTROL_BITS-1:0] rd_alu_control;
 
@@ -175,6 +176,7 @@ module vdp_core
       .memory      (rd_memory[s]),
       .store       (rd_store[s]),
       .use_imm     (rd_use_imm[s]),
+      .invert_b    (rd_invert_b[s]),
       .imm_operand (rd_imm_operand[s]),
       .alu_control (rd_alu_control[s])
     );
@@ -219,6 +221,7 @@ module vdp_core
   logic [3:0][31:0]         e3_result;
   logic [3:0][31:0]         e1_a;
   logic [3:0][31:0]         e1_b;
+  logic [3:0][3:0]          e1_compare_bits;
 
   vdp_operand u_operand (
     .clk         (clk),
@@ -229,6 +232,7 @@ module vdp_core
     .index_a     (in_src_a),
     .index_b     (in_src_b),
     .use_imm     (rd_use_imm),
+    .invert_b    (rd_invert_b),
     .imm_operand (rd_imm_operand),
     .file_data   (read_data),
     .e1_forward  (e1_forward),
@@ -307,10 +311,11 @@ module vdp_core
     end
 
     vdp_alu u_alu (
-      .a       (e1_a[s]),
-      .b       (e1_b[s]),
-      .control (e1_alu_control[s]),
-      .result  (e1_result[s])
+      .a            (e1_a[s]),
+      .b            (e1_b[s]),
+      .control      (e1_alu_control[s]),
+      .result       (e1_result[s]),
+      .compare_bits (e1_compare_bits[s])
     );
 
     assign e1_forward[s] = e1_write[s] & e1_alu[s];
@@ -371,7 +376,7 @@ module vdp_core
   assign flags_load = advance & (|e1_compare);
 
   for (genvar s = 0; s < 4; s++) begin : g_flags
-    assign flags_next[4*s+3:4*s] = {4{e1_compare[s]}} & {e1_result[s][24], e1_result[s][16], e1_result[s][8], e1_result[s][0]};
+    assign flags_next[4*s+3:4*s] = {4{e1_compare[s]}} & e1_compare_bits[s];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -22,6 +22,7 @@ module vdp_decode
   output logic        memory,
   output logic        store,
   output logic        use_imm,
+  output logic        invert_b,
   output logic [31:0] imm_operand,
   output logic [29:0] alu_control
 );
@@ -134,6 +135,9 @@ module vdp_decode
     endcase
   end
 
+  // Operand B is registered inverted for subtraction. Units other than the
+  // ALU never see such an operation, so they read the register unchanged.
+  assign invert_b     = alu_subtract;
   assign alu_carry_in = alu_subtract | (op == OP_AVGU) | (op == OP_AVGS);
 
   assign alu_select_sum                   = (op == OP_ADD) | (op == OP_SUB);

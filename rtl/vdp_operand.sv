@@ -13,6 +13,7 @@ module vdp_operand
   input  logic [3:0][REG_BITS-1:0] index_a,
   input  logic [3:0][REG_BITS-1:0] index_b,
   input  logic [3:0]               use_imm,
+  input  logic [3:0]               invert_b,
   input  logic [3:0][31:0]         imm_operand,
   input  logic [7:0][31:0]         file_data,
   input  logic [3:0]               e1_forward,
@@ -59,15 +60,18 @@ module vdp_operand
     logic                found1;
     logic                found2;
     logic                found3;
+    logic                invert;
     logic [31:0]         held_data;
     logic [31:0]         alu_data;
 
     if (OPERAND_B) begin : g_b
       assign index    = index_b[SLOT];
       assign pick_imm = use_imm[SLOT];
+      assign invert   = invert_b[SLOT];
     end else begin : g_a
       assign index    = index_a[SLOT];
       assign pick_imm = 1'b0;
+      assign invert   = 1'b0;
     end
 
     for (genvar k = 0; k < 4; k++) begin : g_source
@@ -86,22 +90,38 @@ module vdp_operand
     assign pick_file = ~pick_imm & ~found1 & ~found2 & ~found3;
 
     // Register file, immediate and the E2 and E3 results
-    assign held_data = ({32{pick_imm}} & imm_operand[SLOT])
-                     | ({32{pick_file}} & file_data[d])
-                     | ({32{pick2[0]}} & e2_result[0])
-                     | ({32{pick2[1]}} & e2_result[1])
-                     | ({32{pick2[2]}} & e2_result[2])
-                     | ({32{pick2[3]}} & e2_result[3])
-                     | ({32{pick3[0]}} & e3_result[0])
-                     | ({32{pick3[1]}} & e3_result[1])
-                     | ({32{pick3[2]}} & e3_result[2])
-                     | ({32{pick3[3]}} & e3_result[3]);
+    logic [31:0] held_select;
 
-    // The E1 ALU results arrive last, so they join in the final gate
-    assign alu_data = ({32{pick1[0]}} & e1_result[0])
-                    | ({32{pick1[1]}} & e1_result[1])
-                    | ({32{pick1[2]}} & e1_result[2])
-                    | ({32{pick1[3]}} & e1_result[3]);
+    assign held_select = ({32{pick_imm}} & imm_operand[SLOT])
+                       | ({32{pick_file}} & file_data[d])
+                       | ({32{pick2[0]}} & e2_result[0])
+                       | ({32{pick2[1]}} & e2_result[1])
+                       | ({32{pick2[2]}} & e2_result[2])
+                       | ({32{pick2[3]}} & e2_result[3])
+                       | ({32{pick3[0]}} & e3_result[0])
+                       | ({32{pick3[1]}} & e3_result[1])
+                       | ({32{pick3[2]}} & e3_result[2])
+                       | ({32{pick3[3]}} & e3_result[3]);
+
+    // Inverted only when selected, so the ALU leg below can join by OR
+    assign held_data = held_select ^ {32{invert & ~found1}};
+
+    // The E1 ALU results arrive last, so they join in the final gate. The
+    // inversion for subtraction is folded into their selects.
+    logic [3:0] pick1_true;
+    logic [3:0] pick1_invert;
+
+    assign pick1_true   = pick1 & {4{~invert}};
+    assign pick1_invert = pick1 & {4{invert}};
+
+    assign alu_data = ({32{pick1_true[0]}} & e1_result[0])
+                    | ({32{pick1_true[1]}} & e1_result[1])
+                    | ({32{pick1_true[2]}} & e1_result[2])
+                    | ({32{pick1_true[3]}} & e1_result[3])
+                    | ({32{pick1_invert[0]}} & ~e1_result[0])
+                    | ({32{pick1_invert[1]}} & ~e1_result[1])
+                    | ({32{pick1_invert[2]}} & ~e1_result[2])
+                    | ({32{pick1_invert[3]}} & ~e1_result[3]);
 
     assign next_operand[d] = held_data | alu_data;
   end
