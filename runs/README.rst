@@ -17,6 +17,7 @@ Run    RTL / flow                  Stage reached   WNS (ns)  TNS (ns)   Hold (ns
 r01    9be1c6c / not committed     placement       -3.893    -2743.4    0.053 (-0.010)   not run   --     860,225
 r02    a9fe6dc / 05c1e25           placement       -1.198    -224.4     0.032 (-0.019)   not run   --     807,263
 r03    a9fe6dc / see record        placement       -0.932    -100.3     0.032 (-0.019)   not run   --     809,498
+r04    07e40ce / 60fbaaf           placement       -0.565    -20.3      0.036 (-0.017)   not run   --     835,987
 =====  ==========================  ==============  ========  =========  ===============  ========  =====  ==========
 
 2. Records
@@ -25,3 +26,4 @@ r03    a9fe6dc / see record        placement       -0.932    -100.3     0.032 (-
 - r01_first_placement.rst: ripple-mapped ALU, exact DMA grant, long unit paths
 - r02_num_regs_16.rst: 16 register file entries and the new paths
 - r03_place_repair.rst: setup repair at placement, rebuffering chains
+- r04_alu_carry_select.rst: carry-select ALU, the loop meets, the shifter binds
