@@ -30,7 +30,7 @@ endef
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan scan pdn place cts groute route gds ci-flow check-flow clean-flow \
-        bench xcheck early ci cases picture
+        bench xcheck early ci cases picture scan-shift
 
 synth:     $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -153,3 +153,7 @@ picture: $(FLOW_BUILD)/5_place.odb
 	STAGE_DB=$< STAGE_DEF=$(FLOW_BUILD)/5_place.def $(OPENROAD) scripts/write_def.tcl
 	$(PYTHON) scripts/layout_image.py $(FLOW_BUILD)/5_place.def doc/layout_place.png \
 	    $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+
+# Scan shift through all eight chains of the placed netlist
+scan-shift: $(FLOW_BUILD)/5_place.odb
+	$(PYTHON) tests/scan/run_scan.py $(FLOW_BUILD)/5_place.odb --out build/scan
