@@ -18,6 +18,7 @@ r01    9be1c6c / not committed     placement       -3.893    -2743.4    0.053 (-
 r02    a9fe6dc / 05c1e25           placement       -1.198    -224.4     0.032 (-0.019)   not run   --     807,263
 r03    a9fe6dc / see record        placement       -0.932    -100.3     0.032 (-0.019)   not run   --     809,498
 r04    07e40ce / 60fbaaf           placement       -0.565    -20.3      0.036 (-0.017)   not run   --     835,987
+r05    a9fe6dc / 60fbaaf           global route    -1.144    -174.8     0.057 (0.030)    1950      --     882,250
 =====  ==========================  ==============  ========  =========  ===============  ========  =====  ==========
 
 2. Records
@@ -27,3 +28,4 @@ r04    07e40ce / 60fbaaf           placement       -0.565    -20.3      0.036 (-
 - r02_num_regs_16.rst: 16 register file entries and the new paths
 - r03_place_repair.rst: setup repair at placement, rebuffering chains
 - r04_alu_carry_select.rst: carry-select ALU, the loop meets, the shifter binds
+- r05_first_tree_and_route.rst: first clock tree and global route, congestion over the middle SRAMs
