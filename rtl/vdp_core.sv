@@ -44,9 +44,10 @@ module vdp_core
   output logic                  stall_event
 );
 
-  localparam int SLOT_BITS        = 8 + 3 * REG_BITS + IMM_BITS;
-  localparam int BUNDLE_BITS      = NUM_SLOTS * (1 + SLOT_BITS);
-  localparam int ALU_CONTROL_BITS = 30;
+  localparam int SLOT_BITS          = 8 + 3 * REG_BITS + IMM_BITS;
+  localparam int BUNDLE_BITS        = NUM_SLOTS * (1 + SLOT_BITS);
+  localparam int ALU_CONTROL_BITS   = 30;
+  localparam int SHIFT_CONTROL_BITS = 13;
 
   logic advance;
   logic bubble_pending;
@@ -142,43 +143,45 @@ module vdp_core
   // RD stage
   // ---------------------------------------------------------------------------
 
-  logic [3:0][4:0]                  rd_op;
-  logic [3:0][1:0]                  rd_fmt;
-  logic [3:0]                       rd_write;
-  logic [3:0]                       rd_alu;
-  logic [3:0]                       rd_shift;
-  logic [3:0]                       rd_long;
-  logic [3:0]                       rd_compare;
-  logic [3:0]                       rd_unit;
-  logic [3:0]                       rd_memory;
-  logic [3:0]                       rd_store;
-  logic [3:0]                       rd_use_imm;
-  logic [3:0]                       rd_invert_b;
-  logic [3:0][31:0]                 rd_imm_operand;
-  logic [3:0][ALU_CONTROL_BITS-1:0] rd_alu_control;
+  logic [3:0][4:0]                    rd_op;
+  logic [3:0][1:0]                    rd_fmt;
+  logic [3:0]                         rd_write;
+  logic [3:0]                         rd_alu;
+  logic [3:0]                         rd_shift;
+  logic [3:0]                         rd_long;
+  logic [3:0]                         rd_compare;
+  logic [3:0]                         rd_unit;
+  logic [3:0]                         rd_memory;
+  logic [3:0]                         rd_store;
+  logic [3:0]                         rd_use_imm;
+  logic [3:0]                         rd_invert_b;
+  logic [3:0][31:0]                   rd_imm_operand;
+  logic [3:0][ALU_CONTROL_BITS-1:0]   rd_alu_control;
+  logic [3:0][SHIFT_CONTROL_BITS-1:0] rd_shift_control;
 
   for (genvar s = 0; s < 4; s++) begin : g_decode
     vdp_decode #(
       .SLOT (s)
     ) u_decode (
-      .slot_valid  (in_slot_valid[s]),
-      .opcode      (in_opcode[s]),
-      .dst         (in_dst[s]),
-      .imm         (in_imm[s]),
-      .op          (rd_op[s]),
-      .fmt         (rd_fmt[s]),
-      .write       (rd_write[s]),
-      .class_alu   (rd_alu[s]),
-      .class_shift (rd_shift[s]),
-      .class_long  (rd_long[s]),
-      .compare     (rd_compare[s]),
-      .unit_valid  (rd_unit[s]),
-      .memory      (rd_memory[s]),
-      .store       (rd_store[s]),
-      .use_imm     (rd_use_imm[s]),
-      .invert_b    (rd_invert_b[s]),
-      .imm_operand (rd_imm_operand[s]),
-      .alu_control (rd_alu_control[s])
+      .slot_valid    (in_slot_valid[s]),
+      .opcode        (in_opcode[s]),
+      .dst           (in_dst[s]),
+      .imm           (in_imm[s]),
+      .op            (rd_op[s]),
+      .fmt           (rd_fmt[s]),
+      .write         (rd_write[s]),
+      .class_alu     (rd_alu[s]),
+      .class_shift   (rd_shift[s]),
+      .class_long    (rd_long[s]),
+      .compare       (rd_compare[s]),
+      .unit_valid    (rd_unit[s]),
+      .memory        (rd_memory[s]),
+      .store         (rd_store[s]),
+      .use_imm       (rd_use_imm[s]),
+      .invert_b      (rd_invert_b[s]),
+      .imm_operand   (rd_imm_operand[s]),
+      .alu_control   (rd_alu_control[s]),
+      .shift_control (rd_shift_control[s])
     );
   end
 
@@ -252,20 +255,21 @@ module vdp_core
   // E1 stage
   // ---------------------------------------------------------------------------
 
-  logic                             e1_valid;
-  logic [3:0]                       e1_slot_valid;
-  logic [3:0]                       e1_write;
-  logic [3:0]                       e1_compare;
-  logic [3:0]                       e1_unit;
-  logic [3:2]                       e1_memory;
-  logic [3:0][4:0]                  e1_op;
-  logic [3:0][1:0]                  e1_fmt;
-  logic [3:0][IMM_BITS-1:0]         e1_imm;
-  logic [3:0][ALU_CONTROL_BITS-1:0] e1_alu_control;
-  logic [3:0]                       e1_alu;
-  logic [3:2]                       e1_shift;
-  logic [3:0]                       e1_long;
-  logic [3:2]                       e1_store;
+  logic                               e1_valid;
+  logic [3:0]                         e1_slot_valid;
+  logic [3:0]                         e1_write;
+  logic [3:0]                         e1_compare;
+  logic [3:0]                         e1_unit;
+  logic [3:2]                         e1_memory;
+  logic [1:0][4:0]                    e1_op;
+  logic [1:0][1:0]                    e1_fmt;
+  logic [3:2][SHIFT_CONTROL_BITS-1:0] e1_shift_control;
+  logic [3:0][IMM_BITS-1:0]           e1_imm;
+  logic [3:0][ALU_CONTROL_BITS-1:0]   e1_alu_control;
+  logic [3:0]                         e1_alu;
+  logic [3:2]                         e1_shift;
+  logic [3:0]                         e1_long;
+  logic [3:2]                         e1_store;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -288,14 +292,14 @@ module vdp_core
   for (genvar s = 0; s < 4; s++) begin : g_e1
     if (s >= 2) begin : g_shift_slot
       vdp_stage_register #(
-        .WIDTH (5 + 2 + REG_BITS + IMM_BITS + 4 + ALU_CONTROL_BITS)
+        .WIDTH (SHIFT_CONTROL_BITS + REG_BITS + IMM_BITS + 4 + ALU_CONTROL_BITS)
       ) u_register (
         .clk         (clk),
         .rst_n       (rst_n),
         .test_enable (scan_en),
         .enable      (advance & in_slot_valid[s]),
-        .d           ({rd_op[s], rd_fmt[s], in_dst[s], in_imm[s], rd_alu[s], rd_long[s], rd_shift[s], rd_store[s], rd_alu_control[s]}),
-        .q           ({e1_op[s], e1_fmt[s], e1_dst[s], e1_imm[s], e1_alu[s], e1_long[s], e1_shift[s], e1_store[s], e1_alu_control[s]})
+        .d           ({rd_shift_control[s], in_dst[s], in_imm[s], rd_alu[s], rd_long[s], rd_shift[s], rd_store[s], rd_alu_control[s]}),
+        .q           ({e1_shift_control[s], e1_dst[s], e1_imm[s], e1_alu[s], e1_long[s], e1_shift[s], e1_store[s], e1_alu_control[s]})
       );
     end else begin : g_mac_slot
       vdp_stage_register #(
@@ -350,8 +354,7 @@ module vdp_core
       .test_enable (scan_en),
       .advance     (advance),
       .e1_valid    (e1_unit[s]),
-      .e1_op       (e1_op[s]),
-      .e1_fmt      (e1_fmt[s]),
+      .e1_control  (e1_shift_control[s]),
       .e1_a        (e1_a[s]),
       .e1_b        (e1_b[s]),
       .e1_imm      (e1_imm[s]),

@@ -24,7 +24,8 @@ module vdp_decode
   output logic        use_imm,
   output logic        invert_b,
   output logic [31:0] imm_operand,
-  output logic [29:0] alu_control
+  output logic [29:0] alu_control,
+  output logic [12:0] shift_control
 );
 
   localparam bit MAC_SLOT = (SLOT < 2);
@@ -175,5 +176,50 @@ module vdp_decode
                         alu_select_min_signed, alu_select_max_signed, alu_select_min_unsigned, alu_select_max_unsigned,
                         alu_select_equal, alu_select_greater_signed, alu_select_greater_unsigned,
                         alu_logic_table};
+
+  // ---------------------------------------------------------------------------
+  // Shifter controls
+  // ---------------------------------------------------------------------------
+
+  // Registered for E1 like the ALU controls. Packs never use 8-bit lanes,
+  // because a B8 pack narrows 16-bit source lanes.
+  if (MAC_SLOT) begin : g_no_shifter
+    assign shift_control = '0;
+  end else begin : g_shifter
+    logic shift_select_left;
+    logic shift_select_left_saturate;
+    logic shift_select_right;
+    logic shift_select_pack_signed;
+    logic shift_select_pack_unsigned;
+    logic shift_select_shuffle;
+    logic shift_left;
+    logic shift_arithmetic;
+    logic shift_rounding;
+    logic shift_amount_from_imm;
+    logic shift_lanes8;
+    logic shift_lanes16;
+    logic shift_lanes32;
+
+    assign shift_select_left          = (op == OP_SHL);
+    assign shift_select_left_saturate = (op == OP_SHLSS);
+    assign shift_select_right         = (op == OP_SHRL) | (op == OP_SHRA) | (op == OP_SHRAR);
+    assign shift_select_pack_signed   = (op == OP_PACKSS);
+    assign shift_select_pack_unsigned = (op == OP_PACKUS);
+    assign shift_select_shuffle       = (op == OP_SHUF);
+
+    assign shift_left            = shift_select_left | shift_select_left_saturate;
+    assign shift_amount_from_imm = shift_select_pack_signed | shift_select_pack_unsigned;
+    assign shift_arithmetic      = (op == OP_SHRA) | (op == OP_SHRAR) | shift_amount_from_imm;
+    assign shift_rounding        = (op == OP_SHRAR) | shift_amount_from_imm;
+
+    assign shift_lanes8  = format_b8 & (op >= OP_SHL) & (op <= OP_SHRAR);
+    assign shift_lanes32 = fmt[1];
+    assign shift_lanes16 = ~shift_lanes8 & ~shift_lanes32;
+
+    assign shift_control = {shift_select_left, shift_select_left_saturate, shift_select_right,
+                            shift_select_pack_signed, shift_select_pack_unsigned, shift_select_shuffle,
+                            shift_left, shift_arithmetic, shift_rounding, shift_amount_from_imm,
+                            shift_lanes8, shift_lanes16, shift_lanes32};
+  end
 
 endmodule

@@ -10,8 +10,7 @@ module vdp_shifter
   input  logic        test_enable,
   input  logic        advance,
   input  logic        e1_valid,
-  input  logic [4:0]  e1_op,
-  input  logic [1:0]  e1_fmt,
+  input  logic [12:0] e1_control,
   input  logic [31:0] e1_a,
   input  logic [31:0] e1_b,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -21,35 +20,69 @@ module vdp_shifter
 );
 
   // ---------------------------------------------------------------------------
-  // Decode
+  // Registered controls
   // ---------------------------------------------------------------------------
 
-  logic shift_op;
-  logic pack_op;
+  // Every control is decoded in RD, so E1 sees only flip-flop outputs. The
+  // selects and the lane widths are one-hot.
+  logic select_left;
+  logic select_left_saturate;
+  logic select_right;
+  logic select_pack_signed;
+  logic select_pack_unsigned;
+  logic select_shuffle;
   logic left;
   logic arithmetic;
   logic rounding;
-  logic unsigned_clamp;
-
-  assign shift_op       = (e1_op == OP_SHL) || (e1_op == OP_SHLSS) || (e1_op == OP_SHRL)
-                       || (e1_op == OP_SHRA) || (e1_op == OP_SHRAR);
-  assign pack_op        = (e1_op == OP_PACKSS) || (e1_op == OP_PACKUS);
-  assign left           = (e1_op == OP_SHL) || (e1_op == OP_SHLSS);
-  assign arithmetic     = (e1_op == OP_SHRA) || (e1_op == OP_SHRAR) || pack_op;
-  assign rounding       = (e1_op == OP_SHRAR) || pack_op;
-  assign unsigned_clamp = (e1_op == OP_PACKUS);
-
-  // Lane width: 8 only for shifts in B8, 32 in W32 and the reserved format,
-  // 16 otherwise. A pack always narrows 16 or 32-bit source lanes.
+  logic amount_from_imm;
   logic lanes8;
+  logic lanes16;
   logic lanes32;
 
-  assign lanes8  = shift_op & (e1_fmt == FMT_B8);
-  assign lanes32 = e1_fmt[1];
+  assign {select_left, select_left_saturate, select_right, select_pack_signed, select_pack_unsigned,
+          select_shuffle, left, arithmetic, rounding, amount_from_imm, lanes8, lanes16, lanes32} = e1_control;
 
+  // Operand B is shifted only by packs, whose amount is the immediate, so
+  // its shifter gets its own amount and the operand A amount drives fewer loads.
   logic [4:0] amount;
+  logic [4:0] pack_amount;
 
-  assign amount = (pack_op ? e1_imm[4:0] : e1_b[4:0]) & {lanes32, ~lanes8, 3'b111};
+  assign amount      = (amount_from_imm ? e1_imm[4:0] : e1_b[4:0]) & {lanes32, ~lanes8, 3'b111};
+  assign pack_amount = e1_imm[4:0] & {lanes32, 4'b1111};
+
+  // ---------------------------------------------------------------------------
+  // Lane rounding
+  // ---------------------------------------------------------------------------
+
+  // Adds the round bit of every lane. The carry into each byte comes from the
+  // round bits and all-ones tests of the lower bytes, so no byte waits for
+  // the sum of the byte below.
+  function automatic logic [31:0] round_lanes(logic [31:0] value, logic [3:0] round,
+                                              logic lanes8_in, logic lanes32_in);
+    logic [2:0]  byte_ones;
+    logic [3:0]  carry;
+    logic        ones_below;
+    logic [31:0] sum;
+
+    for (int i = 0; i < 3; i++) begin
+      byte_ones[i] = &value[8*i +: 8];
+    end
+
+    carry[0] = round[0];
+    carry[1] = lanes8_in ? round[1] : round[0] & byte_ones[0];
+    carry[2] = lanes32_in ? round[0] & byte_ones[0] & byte_ones[1] : round[2];
+    carry[3] = lanes8_in ? round[3] : (lanes32_in ? round[0] & (&byte_ones[2:0]) : round[2] & byte_ones[2]);
+
+    for (int p = 0; p < 32; p++) begin
+      ones_below = 1'b1;
+      for (int q = 8 * (p / 8); q < p; q++) begin
+        ones_below = ones_below & value[q];
+      end
+      sum[p] = value[p] ^ (carry[p/8] & ones_below);
+    end
+
+    return sum;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Operand A shift
@@ -77,52 +110,39 @@ module vdp_shifter
     .round      (a_round)
   );
 
-  // ---------------------------------------------------------------------------
-  // Operand A rounding
-  // ---------------------------------------------------------------------------
-
-  logic [3:0] a_round_in;
-  logic [8:0] a_byte0;
-  logic [8:0] a_byte1;
-  logic [8:0] a_byte2;
-  logic [7:0] a_byte3;
-
-  assign a_round_in = a_round & {4{rounding}};
-
-  assign a_byte0 = {1'b0, a_shifted[7:0]}   + {8'd0, a_round_in[0]};
-  assign a_byte1 = {1'b0, a_shifted[15:8]}  + {8'd0, lanes8 ? a_round_in[1] : a_byte0[8]};
-  assign a_byte2 = {1'b0, a_shifted[23:16]} + {8'd0, lanes32 ? a_byte1[8] : a_round_in[2]};
-  assign a_byte3 = a_shifted[31:24] + {7'd0, lanes8 ? a_round_in[3] : a_byte2[8]};
-
   logic [31:0] a_rounded;
 
-  assign a_rounded = {a_byte3, a_byte2[7:0], a_byte1[7:0], a_byte0[7:0]};
+  assign a_rounded = round_lanes(a_shifted, a_round & {4{rounding}}, lanes8, lanes32);
 
   // ---------------------------------------------------------------------------
   // Left shift saturation
   // ---------------------------------------------------------------------------
 
   // A lane overflows when any of its top amount+1 bits differs from its sign.
+  function automatic logic at_least(logic [4:0] value, int limit);
+    return int'(value) >= limit;
+  endfunction
+
   logic [3:0] a_sign;
 
   for (genvar i = 0; i < 4; i++) begin : g_sign
-    assign a_sign[i] = lanes8 ? e1_a[8*i+7] : (lanes32 ? e1_a[31] : e1_a[16*(i/2)+15]);
+    assign a_sign[i] = lanes8 & e1_a[8*i+7] | lanes16 & e1_a[16*(i/2)+15] | lanes32 & e1_a[31];
   end
 
   logic [31:0] lost;
   logic [31:0] saturated;
 
   for (genvar p = 0; p < 32; p++) begin : g_lost
-    localparam logic [4:0] REACH8  = 5'(7 - p % 8);
-    localparam logic [4:0] REACH16 = 5'(15 - p % 16);
-    localparam logic [4:0] REACH32 = 5'(31 - p);
-    localparam bit         TOP8    = (p % 8) == 7;
-    localparam bit         TOP16   = (p % 16) == 15;
-    localparam bit         TOP32   = p == 31;
+    localparam int REACH8  = 7 - p % 8;
+    localparam int REACH16 = 15 - p % 16;
+    localparam int REACH32 = 31 - p;
+    localparam bit TOP8    = (p % 8) == 7;
+    localparam bit TOP16   = (p % 16) == 15;
+    localparam bit TOP32   = p == 31;
 
     logic top;
 
-    assign top          = lanes8 ? TOP8 : (lanes32 ? TOP32 : TOP16);
+    assign top          = lanes8 & TOP8 | lanes16 & TOP16 | lanes32 & TOP32;
     assign saturated[p] = top ? a_sign[p/8] : ~a_sign[p/8];
 
     if (TOP32) begin : g_sign_bit
@@ -130,7 +150,8 @@ module vdp_shifter
     end else begin : g_lower_bit
       logic reached;
 
-      assign reached = amount >= (lanes8 ? REACH8 : (lanes32 ? REACH32 : REACH16));
+      assign reached = lanes8 & at_least(amount, REACH8) | lanes16 & at_least(amount, REACH16)
+                     | lanes32 & at_least(amount, REACH32);
       assign lost[p] = reached & (e1_a[p] ^ a_sign[p/8]);
     end
   end
@@ -140,13 +161,7 @@ module vdp_shifter
 
   for (genvar i = 0; i < 4; i++) begin : g_overflow
     assign byte_lost[i] = |lost[8*i+7:8*i];
-    assign overflow[i]  = lanes8 ? byte_lost[i] : (lanes32 ? |byte_lost : byte_lost[i] | byte_lost[i^1]);
-  end
-
-  logic [31:0] left_saturated;
-
-  for (genvar p = 0; p < 32; p++) begin : g_left_saturated
-    assign left_saturated[p] = overflow[p/8] ? saturated[p] : a_shifted_reversed[p];
+    assign overflow[i]  = lanes8 & byte_lost[i] | lanes16 & (byte_lost[i] | byte_lost[i^1]) | lanes32 & (|byte_lost);
   end
 
   // ---------------------------------------------------------------------------
@@ -158,10 +173,11 @@ module vdp_shifter
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]  b_round;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0] b_rounded;
 
   vdp_lane_shifter u_shift_b (
     .data       (e1_b),
-    .amount     (amount),
+    .amount     (pack_amount),
     .lanes8     (1'b0),
     .lanes32    (lanes32),
     .arithmetic (1'b1),
@@ -169,55 +185,59 @@ module vdp_shifter
     .round      (b_round)
   );
 
-  logic [16:0] b_half0;
-  logic [15:0] b_half1;
-  logic [31:0] b_rounded;
-
-  assign b_half0   = {1'b0, b_shifted[15:0]} + {16'd0, b_round[0]};
-  assign b_half1   = b_shifted[31:16] + {15'd0, lanes32 ? b_half0[16] : b_round[2]};
-  assign b_rounded = {b_half1, b_half0[15:0]};
+  assign b_rounded = round_lanes(b_shifted, {1'b0, b_round[2], 1'b0, b_round[0]}, 1'b0, lanes32);
 
   // ---------------------------------------------------------------------------
-  // Pack
+  // Pack saturation
   // ---------------------------------------------------------------------------
 
-  function automatic logic [7:0] narrow8(logic [15:0] value, logic clamp_unsigned);
-    if (clamp_unsigned) begin
-      if (value[15]) begin
-        return 8'h00;
-      end
-      if (value[14:8] != 7'd0) begin
-        return 8'hFF;
-      end
-      return value[7:0];
-    end
-    if (value[15:7] != {9{value[15]}}) begin
-      return {value[15], {7{~value[15]}}};
-    end
-    return value[7:0];
-  endfunction
+  // Range tests look at the shifted value and the round bit, so they run
+  // beside the rounding add. A value that rounds up to the most negative
+  // result saturates to that same value, so negative lanes test only the
+  // shifted bits.
+  logic [3:0]  pack_shifted_sign;
+  logic [3:0]  pack_round;
+  logic [3:0]  pass8;
+  logic [3:0]  over8;
+  logic [1:0]  pass16;
+  logic [1:0]  over16;
+  logic [63:0] pack_shifted;
+  logic [63:0] pack_rounded;
 
-  function automatic logic [15:0] narrow16(logic [31:0] value, logic clamp_unsigned);
-    if (clamp_unsigned) begin
-      if (value[31]) begin
-        return 16'h0000;
-      end
-      if (value[30:16] != 15'd0) begin
-        return 16'hFFFF;
-      end
-      return value[15:0];
-    end
-    if (value[31:15] != {17{value[31]}}) begin
-      return {value[31], {15{~value[31]}}};
-    end
-    return value[15:0];
-  endfunction
+  assign pack_shifted = {b_shifted, a_shifted};
+  assign pack_rounded = {b_rounded, a_rounded};
+  assign pack_round   = {b_round[2], b_round[0], a_round[2], a_round[0]};
 
-  logic [31:0] packed_result;
+  for (genvar j = 0; j < 4; j++) begin : g_pack8
+    logic [15:0] value;
+    logic        round;
+    logic        pass_signed;
+    logic        pass_unsigned;
 
-  assign packed_result = lanes32 ? {narrow16(b_rounded, unsigned_clamp), narrow16(a_rounded, unsigned_clamp)}
-                                 : {narrow8(b_rounded[31:16], unsigned_clamp), narrow8(b_rounded[15:0], unsigned_clamp),
-                                    narrow8(a_rounded[31:16], unsigned_clamp), narrow8(a_rounded[15:0], unsigned_clamp)};
+    assign value                = pack_shifted[16*j +: 16];
+    assign round                = pack_round[j];
+    assign pack_shifted_sign[j] = value[15];
+
+    assign pass_signed   = value[15] ? (&value[14:7]) : ~(|value[14:7]) & ~(round & (&value[6:0]));
+    assign over8[j]      = ~value[15] & ((|value[14:8]) | round & (&value[7:0]));
+    assign pass_unsigned = ~value[15] & ~over8[j];
+    assign pass8[j]      = select_pack_signed & pass_signed | select_pack_unsigned & pass_unsigned;
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_pack16
+    logic [31:0] value;
+    logic        round;
+    logic        pass_signed;
+    logic        pass_unsigned;
+
+    assign value = pack_shifted[32*h +: 32];
+    assign round = pack_round[2*h];
+
+    assign pass_signed   = value[31] ? (&value[30:15]) : ~(|value[30:15]) & ~(round & (&value[14:0]));
+    assign over16[h]     = ~value[31] & ((|value[30:16]) | round & (&value[15:0]));
+    assign pass_unsigned = ~value[31] & ~over16[h];
+    assign pass16[h]     = select_pack_signed & pass_signed | select_pack_unsigned & pass_unsigned;
+  end
 
   // ---------------------------------------------------------------------------
   // Shuffle
@@ -233,21 +253,50 @@ module vdp_shifter
   end
 
   // ---------------------------------------------------------------------------
-  // E2 result register
+  // Result select
   // ---------------------------------------------------------------------------
 
+  // One AND-OR level. Each term is enabled by a registered select and, for
+  // the saturating operations, by the lane's range test.
+  logic        pack8;
+  logic        pack16;
   logic [31:0] e1_result;
 
-  always_comb begin
-    case (e1_op)
-      OP_SHL:                      e1_result = a_shifted_reversed;
-      OP_SHLSS:                    e1_result = left_saturated;
-      OP_SHRL, OP_SHRA, OP_SHRAR:  e1_result = a_rounded;
-      OP_PACKSS, OP_PACKUS:        e1_result = packed_result;
-      OP_SHUF:                     e1_result = shuffled;
-      default:                     e1_result = '0;
-    endcase
+  assign pack8  = (select_pack_signed | select_pack_unsigned) & ~lanes32;
+  assign pack16 = (select_pack_signed | select_pack_unsigned) & lanes32;
+
+  for (genvar p = 0; p < 32; p++) begin : g_result
+    localparam int LANE8  = p / 8;
+    localparam int HALF   = p / 16;
+    localparam int LOW8   = 16 * LANE8 + p % 8;
+    localparam int LOW16  = 32 * HALF + p % 16;
+    localparam bit TOP8   = (p % 8) == 7;
+    localparam bit TOP16  = (p % 16) == 15;
+
+    logic sign8;
+    logic sign16;
+    logic saturated8;
+    logic saturated16;
+
+    assign sign8       = pack_shifted_sign[LANE8];
+    assign sign16      = pack_shifted_sign[2*HALF+1];
+    assign saturated8  = select_pack_signed ? (TOP8 ? sign8 : ~sign8) : over8[LANE8];
+    assign saturated16 = select_pack_signed ? (TOP16 ? sign16 : ~sign16) : over16[HALF];
+
+    assign e1_result[p] = select_left & a_shifted_reversed[p]
+                        | select_left_saturate & ~overflow[LANE8] & a_shifted_reversed[p]
+                        | select_left_saturate & overflow[LANE8] & saturated[p]
+                        | select_right & a_rounded[p]
+                        | pack8 & pass8[LANE8] & pack_rounded[LOW8]
+                        | pack8 & ~pass8[LANE8] & saturated8
+                        | pack16 & pass16[HALF] & pack_rounded[LOW16]
+                        | pack16 & ~pass16[HALF] & saturated16
+                        | select_shuffle & shuffled[p];
   end
+
+  // ---------------------------------------------------------------------------
+  // E2 result register
+  // ---------------------------------------------------------------------------
 
   logic e2_clk;
 
