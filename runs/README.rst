@@ -19,6 +19,8 @@ r02    a9fe6dc / 05c1e25           placement       -1.198    -224.4     0.032 (-
 r03    a9fe6dc / see record        placement       -0.932    -100.3     0.032 (-0.019)   not run   --     809,498
 r04    07e40ce / 60fbaaf           placement       -0.565    -20.3      0.036 (-0.017)   not run   --     835,987
 r05    a9fe6dc / 60fbaaf           global route    -1.144    -174.8     0.057 (0.030)    1950      --     882,250
+r06    07e40ce / 203ae58           placement       -0.836    -17.6      0.030 (-0.019)   not run   --     840,945
+r07    ec35423 / ec35423           placement       -0.651    -13.8      0.030 (-0.019)   not run   --     831,837
 =====  ==========================  ==============  ========  =========  ===============  ========  =====  ==========
 
 2. Records
@@ -29,3 +31,5 @@ r05    a9fe6dc / 60fbaaf           global route    -1.144    -174.8     0.057 (0
 - r03_place_repair.rst: setup repair at placement, rebuffering chains
 - r04_alu_carry_select.rst: carry-select ALU, the loop meets, the shifter binds
 - r05_first_tree_and_route.rst: first clock tree and global route, congestion over the middle SRAMs
+- r06_thread_count.rst: 8 threads, the loop back at -0.836 ns, a second repair round gains nothing
+- r07_shifter_decode.rst: shifter decode in RD, CI run at 8 threads
