@@ -37,8 +37,32 @@ estimate_parasitics -placement
 repair_design
 
 # Setup is repaired here already, so that the placed database shows what the
-# netlist can reach before the tree is built. The rebuffering move is left out
-# because it strung 45 buf_1 cells onto one SAD input in an earlier run.
+# netlist can reach before the tree is built.
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone,split" -max_buffer_percent 2
+
+# The rebuffering move strings single-fanout buf_1 cells into chains of 20 to
+# 45 on a side input, which then sit on the critical path. Every chain link
+# is removed and the paths are repaired again by sizing alone. The list is
+# checked first because remove_buffers with no name strips every buffer.
+set chain_links {}
+foreach cell [get_cells -quiet rebuffer*] {
+    if {[get_property $cell ref_name] != "sg13g2_buf_1"} {
+        continue
+    }
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set next [get_cells -of_objects [lindex $loads 0]]
+    if {[string match rebuffer* [get_full_name $next]] && [get_property $next ref_name] == "sg13g2_buf_1"} {
+        lappend chain_links [get_full_name $cell]
+    }
+}
+puts "rebuffer chain links removed: [llength $chain_links]"
+if {[llength $chain_links] > 0} {
+    remove_buffers {*}$chain_links
+}
 repair_timing -setup -sequence "unbuffer,sizeup,swap,clone,split"
 global_connect
 
