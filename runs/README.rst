@@ -21,6 +21,7 @@ r04    07e40ce / 60fbaaf           placement       -0.565    -20.3      0.036 (-
 r05    a9fe6dc / 60fbaaf           global route    -1.144    -174.8     0.057 (0.030)    1950      --     882,250
 r06    07e40ce / 203ae58           placement       -0.836    -17.6      0.030 (-0.019)   not run   --     840,945
 r07    ec35423 / ec35423           placement       -0.651    -13.8      0.030 (-0.019)   not run   --     831,837
+r08    ec35423 / c639180           placement       -0.198    -2.9       0.030 (-0.019)   not run   --     833,263
 =====  ==========================  ==============  ========  =========  ===============  ========  =====  ==========
 
 2. Records
@@ -33,3 +34,4 @@ r07    ec35423 / ec35423           placement       -0.651    -13.8      0.030 (-
 - r05_first_tree_and_route.rst: first clock tree and global route, congestion over the middle SRAMs
 - r06_thread_count.rst: 8 threads, the loop back at -0.836 ns, a second repair round gains nothing
 - r07_shifter_decode.rst: shifter decode in RD, CI run at 8 threads
+- r08_rebuffer_chains.rst: buffering repair with rebuffer chains removed, placement within target
