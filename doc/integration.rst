@@ -151,7 +151,9 @@ other buffer.
 8. Hand-off Views
 =================
 
-``make handoff`` builds the views below into ``build/handoff/``.
+The views below are delivered with the block. The Makefile target that
+writes them (``make handoff``, into ``build/handoff/``) is not written yet,
+because no routed database exists.
 
 =============================================  ==============================
 View                                           File
@@ -172,12 +174,13 @@ Register file read and forwarding slack        ``vdp_regfile_timing.rpt``
 9. Figures Not Yet Measured
 ===========================
 
-The sizes in these notes are estimates from the area budget of the
-specification. No run has yet measured the cell count, the area and
-utilization, the slack at any corner (the register file read and forwarding
-paths included), the clock skew and insertion delay, the hold padding at the
-SRAM inputs and port registers, the static IR drop, the power on the
-sustained workload, the scan chain lengths or the SAD throughput. The kit's
-fast-corner SRAM model is characterised at -55 C, against -40 C for the
+Placement has measured the cell count, area, utilization, scan chain
+lengths and the slow-corner slack before the clock tree, and the testbench
+has measured the SAD throughput. The README gives each figure with its run.
+No run has yet measured the slack of the current netlist after the clock tree
+or routing (the register file read and forwarding paths included), the clock
+skew and insertion delay, the hold padding at the SRAM inputs and port
+registers, the static IR drop or the power on the sustained workload. The
+kit's fast-corner SRAM model is characterised at -55 C, against -40 C for the
 cells, so fast-corner hold at the macro pins rests on that model and is an
 estimate.
