@@ -586,6 +586,12 @@ H = 1,120 um. The die is 1,792 um by 1,120 um with the wide edge north, and the
 core is 1,772 um by 1,100 um (291 rows of 3.78 um), which gives 46.0%. The
 outline is set again from the measured area at RTL freeze and is then fixed.
 
+The measured standard-cell area after placement is about 833,000 um2, well
+above the estimate. Until RTL freeze the flow therefore uses a die of 2,032 um
+by 1,270 um (core 2,011.7 um by 1,247.4 um), which gives 45.0% after
+placement. The gaps of section 10.3 are then kept at 110 um and the remaining
+width goes to the two ends, 270.9 um each.
+
 10.2 SRAM band and memory channel
 ---------------------------------
 
