@@ -30,7 +30,8 @@ endef
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan scan pdn place cts groute route gds ci-flow check-flow clean-flow \
-        bench xcheck early ci cases picture scan-shift
+        bench xcheck early ci cases picture scan-shift tree-report regfile-paths utilization \
+        final-scan-shift signoff
 
 synth:     $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -77,13 +78,8 @@ $(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_pdn.odb flow/place.tcl flow/scan_stit
 $(FLOW_BUILD)/6_tree.odb: $(FLOW_BUILD)/5_place.odb flow/cts.tcl $(SETUP)
 	$(call stage,cts)
 
-$(FLOW_BUILD)/6_hold_fast.odb: $(FLOW_BUILD)/6_tree.odb flow/hold.tcl $(SETUP)
-	@mkdir -p $(LOGS)
-	HOLD_CORNER=fast HOLD_FROM=6_tree HOLD_TO=6_hold_fast $(OPENROAD) flow/hold.tcl 2>&1 | tee $(LOGS)/hold_fast.log
-
-$(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/6_hold_fast.odb flow/hold.tcl $(SETUP)
-	@mkdir -p $(LOGS)
-	HOLD_CORNER=slow HOLD_FROM=6_hold_fast HOLD_TO=6_cts $(OPENROAD) flow/hold.tcl 2>&1 | tee $(LOGS)/hold_slow.log
+$(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/6_tree.odb flow/hold.tcl $(SETUP)
+	$(call stage,hold)
 
 $(FLOW_BUILD)/7_groute.odb: $(FLOW_BUILD)/6_cts.odb flow/global_route.tcl $(SETUP)
 	$(call stage,global_route)
@@ -157,3 +153,71 @@ picture: $(FLOW_BUILD)/5_place.odb
 # Scan shift through all eight chains of the placed netlist
 scan-shift: $(FLOW_BUILD)/5_place.odb
 	$(PYTHON) tests/scan/run_scan.py $(FLOW_BUILD)/5_place.odb --out build/scan
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# Each corner's parasitics and timing model are written in a session of its
+# own, since with several corners loaded the fast model takes the slow
+# corner's clock-to-output.
+FINAL_DB     := $(FLOW_BUILD)/9_final.odb
+VIEWS        := $(FLOW_BUILD)/views
+VIEW_CORNERS := slow typ fast
+
+.PHONY: views $(addprefix views-,$(VIEW_CORNERS))
+views: $(VIEWS)/vdp.lef $(VIEWS)/vdp.v $(VIEWS)/vdp.sdc $(VIEW_CORNERS:%=$(VIEWS)/vdp_%.lib) $(FLOW_BUILD)/vdp.gds
+
+$(addprefix views-,$(VIEW_CORNERS)): views-%: $(VIEWS)/vdp_%.lib
+
+$(VIEWS)/vdp_%.spef $(VIEWS)/vdp_%.lib &: $(FINAL_DB) flow/views.tcl constraints/func.sdc
+	@mkdir -p $(LOGS)
+	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+
+$(VIEWS)/vdp.lef $(VIEWS)/vdp.v $(VIEWS)/vdp.sdc &: $(FINAL_DB) $(VIEWS)/vdp_slow.spef $(VIEWS)/vdp_fast.spef \
+        flow/views.tcl constraints/func.sdc
+	@mkdir -p $(LOGS)
+	VIEW_CORNER= $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views.log
+
+# -----------------------------------------------------------------------------
+# Own sign-off scripts on the routed block
+# -----------------------------------------------------------------------------
+
+# Each corner is read in a session of its own, with the parasitics that the
+# views step extracted.
+
+tree-report: $(FINAL_DB) $(VIEWS)/vdp_slow.spef $(VIEWS)/vdp_fast.spef
+	@mkdir -p $(LOGS)
+	TREE_DB=$(FINAL_DB) TREE_CORNER=slow TREE_SPEF=$(VIEWS)/vdp_slow.spef TREE_OUT=$(FLOW_BUILD)/reports/tree_slow.txt \
+	    $(OPENROAD) scripts/clock_tree_report.tcl > $(LOGS)/tree_slow.log
+	TREE_DB=$(FINAL_DB) TREE_CORNER=fast TREE_SPEF=$(VIEWS)/vdp_fast.spef TREE_OUT=$(FLOW_BUILD)/reports/tree_fast.txt \
+	    $(OPENROAD) scripts/clock_tree_report.tcl > $(LOGS)/tree_fast.log
+
+regfile-paths: $(FINAL_DB) $(VIEWS)/vdp_slow.spef $(VIEWS)/vdp_fast.spef
+	@mkdir -p $(LOGS)
+	PATHS_DB=$(FINAL_DB) PATHS_CORNER=slow PATHS_SPEF=$(VIEWS)/vdp_slow.spef PATHS_OUT=$(FLOW_BUILD)/reports/regfile_paths_slow.txt \
+	    $(OPENROAD) scripts/regfile_paths.tcl > $(LOGS)/regfile_paths_slow.log
+	PATHS_DB=$(FINAL_DB) PATHS_CORNER=fast PATHS_SPEF=$(VIEWS)/vdp_fast.spef PATHS_OUT=$(FLOW_BUILD)/reports/regfile_paths_fast.txt \
+	    $(OPENROAD) scripts/regfile_paths.tcl > $(LOGS)/regfile_paths_fast.log
+
+# Utilization as the specification defines it, of the placed design before
+# the tree and again of the routed block
+utilization: $(FLOW_BUILD)/5_place.odb $(FINAL_DB)
+	@mkdir -p $(LOGS)
+	UTIL_DB=$(FLOW_BUILD)/5_place.odb UTIL_OUT=$(FLOW_BUILD)/reports/utilization_place.txt UTIL_MAX_PCT=46 \
+	    $(OPENROAD) scripts/utilization.tcl > $(LOGS)/utilization_place.log
+	UTIL_DB=$(FINAL_DB) UTIL_OUT=$(FLOW_BUILD)/reports/utilization_final.txt UTIL_MAX_PCT=50 \
+	    $(OPENROAD) scripts/utilization.tcl > $(LOGS)/utilization_final.log
+
+final-scan-shift: $(FINAL_DB)
+	$(PYTHON) tests/scan/run_scan.py $(FINAL_DB) --chains $(FLOW_BUILD)/reports/scan_chains.txt --out build/scan_final
+
+# The whole sign-off from a clean checkout: every stage to GDS, the views,
+# the command and the own scripts. Every script runs even when one fails.
+signoff: $(FLOW_BUILD)/vdp.gds views
+	status=0; \
+	signoff run signoff/vdp.toml -j $(THREADS) --out $(SIGNOFF_OUT)/vdp || status=1; \
+	for target in final-scan-shift xcheck tree-report regfile-paths utilization; do \
+	    $(MAKE) $$target || { echo "signoff: make $$target failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -586,11 +586,23 @@ H = 1,120 um. The die is 1,792 um by 1,120 um with the wide edge north, and the
 core is 1,772 um by 1,100 um (291 rows of 3.78 um), which gives 46.0%. The
 outline is set again from the measured area at RTL freeze and is then fixed.
 
-The measured standard-cell area after placement is about 833,000 um2, well
-above the estimate. Until RTL freeze the flow therefore uses a die of 2,032 um
-by 1,270 um (core 2,011.7 um by 1,247.4 um), which gives 45.0% after
-placement. The gaps of section 10.3 are then kept at 110 um and the remaining
-width goes to the two ends, 270.9 um each.
+The outline was set again at RTL freeze from the first full pass of the
+frozen RTL (run r10), measured after the clock tree and hold repair.
+
+=========================================  ============
+Item                                       Area
+=========================================  ============
+Standard cells without fill (r10, hold)    897,566 um2
+Six SRAMs                                  296,931 um2
+Total                                      1,194,497 um2
+Core at 46%                                2,596,733 um2
+=========================================  ============
+
+With the core 10 um inside the die on every side, (1.6 H - 20) (H - 20) =
+2,596,733 um2 gives H = 1,290.2 um. The die is fixed at 2,064 um by 1,290 um.
+The core snaps to 335 rows and the site grid, 2,043.84 um by 1,266.30 um
+(2,588,115 um2), which gives 46.2% for the measured area. The outline is not
+changed after RTL freeze.
 
 10.2 SRAM band and memory channel
 ---------------------------------
@@ -601,7 +613,7 @@ that its pins face north, and the upper row is unmirrored, so its pins face
 south. The channel is at least 90 um wide and is rounded up so that the upper
 row starts on a row boundary, 56 rows above the core edge. This gives a
 channel of 211.68 - 118.78 = 92.9 um and a band of 330.5 um, which leaves
-769.5 um of the core height for the logic. The channel holds each macro's
+935.8 um of the core height for the logic. The channel holds each macro's
 input multiplexers, the read capture flip-flops, the hold padding of the SRAM
 inputs and the DMA request queue. The macros block Metal1 to Metal4, so no
 route crosses the band, and a halo of 10 um keeps cells off their edges.
@@ -610,15 +622,17 @@ route crosses the band, and a halo of 10 um keeps cells off their edges.
 --------------------
 
 The upper row divides the core width into four equal gaps, two between its
-macros and one at each end, of (1,772 - 3 x 416.64) / 4 = 130.5 um. Each gap
-carries a soft placement blockage. The halos leave at least 110.5 um of each
-gap for routing. Metal2 and Metal4 run vertically at a pitch of 0.48 um, so
-each gap offers at least 2 x 230 tracks and the four gaps at least 1,840.
+macros and one at each end, of (2,043.84 - 3 x 416.64) / 4 = 198.5 um. Each
+gap carries a soft placement blockage. The halos leave 178.5 um of each gap
+for routing. Metal2 and Metal4 run vertically at a pitch of 0.48 um, so each
+gap offers 2 x 371 tracks and the four gaps 2,968. Equal gaps were chosen
+after the first global route with 110 um inner gaps overflowed over the
+middle column (run r05).
 
 About 480 signals pass between the channel and the logic. They are the two
 slot requests (2 x 47), the read data of the six macros (6 x 32), the DMA
 request (84) and response (65) and about 40 control and test nets, which
-together use 26% of the tracks.
+together use 16% of the tracks.
 
 10.4 Logic placement
 --------------------
@@ -663,6 +677,15 @@ Every register and macro clock pin lies within a skew window of 0.6 ns and
 within 2.7 ns of insertion delay, so that the short register file paths hold
 without padding. The SRAM clock pins may lead the register clock pins inside
 that window to give the read path time back.
+
+One tree is built from ``clk``. The six SRAM clock pins and the clock gates
+(control clock, pipeline stages and register file entries) hang on one
+branch, the ungated registers on another, and every gated net gets a tree of
+its own, balanced against the rest. Leaf clusters hold at most eight sinks,
+the kit's fanout limit. Trunk buffers are buf_16 cells 200 um apart: a stage
+takes about 0.12 ns at the slow corner, and at 100 um the latest sink of the
+tree reached 2.72 ns (run r09). scripts/clock_tree_report.tcl measures skew
+and insertion delay over every register and SRAM clock pin at each corner.
 
 
 11. Timing Budgets

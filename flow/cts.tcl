@@ -16,11 +16,15 @@ load_stage 5_place
 delete_generated_clock [get_clocks clk_ctrl]
 
 # The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold at
-# most eight sinks.
+# most eight sinks. Every trunk stage is a buf_16 of about 0.12 ns at the
+# slow corner, and a wire of 200 um on Metal4 adds only a few picoseconds to
+# it, so trunk buffers stand 200 um apart: at 100 um the latest sink read
+# 2.716 ns against the 2.7 ns limit, at 200 um 2.217 ns with 0.396 ns of
+# skew (r09, scripts/clock_tree_report.tcl).
 set_wire_rc -clock -layer Metal4
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -apply_ndr none
+    -distance_between_buffers 200 -apply_ndr none
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

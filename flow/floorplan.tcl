@@ -19,10 +19,11 @@ remove_buffers
 # Outline
 # -----------------------------------------------------------------------------
 
-# The outline is 1.6:1 with the wide edge north. Its height gives 46%
-# utilization for 0.86 mm2 of placed cells (scan and repair included) and
-# 0.297 mm2 of SRAM, a core of 2.51 mm2 inside a 10 um margin.
-set die_height  1270.0
+# The outline is 1.6:1 with the wide edge north and fixed since RTL freeze.
+# It gives 46% utilization for the area measured after the tree and hold
+# repair of r10, 897,566 um2 of cells and 296,931 um2 of SRAM, inside a 10 um
+# margin (specification, section on the outline).
+set die_height  1290.0
 set die_width   [expr {1.6 * $die_height}]
 set core_margin 10.0
 
@@ -66,19 +67,17 @@ set macro_width  [expr {double([[[lindex $macros 0] getMaster] getWidth]) / $dbu
 set macro_height [expr {double([[[lindex $macros 0] getMaster] getHeight]) / $dbu}]
 
 # Two rows face each other across the memory channel. The upper row sits on
-# a row boundary at least 90 um above the lower one. Its three macros stand
-# 110 um apart, which leaves about 1,800 vertical tracks on Metal2 and Metal4
-# for the channel's routes north, and the rest of the width is shared by the
-# two ends.
+# a row boundary at least 90 um above the lower one. Its three macros leave
+# four equal gaps, two between them and one at each end. The first global
+# route (r05), with 110 um gaps between the macros and 271 um at the ends,
+# overflowed over the middle column, whose channel logic reaches the logic
+# north only through the two inner gaps. Equal gaps give the inner ones 190
+# um, about 790 vertical tracks each on Metal2 and Metal4.
 set channel   90.0
 set lower_y   $core_lly
 set upper_y   [expr {$core_lly + ceil(($macro_height + $channel) / $row_height) * $row_height}]
-set gap       110.0
-set end_gap   [expr {($core_urx - $core_llx - 3 * $macro_width - 2 * $gap) / 2.0}]
-if {$end_gap < $gap} {
-    set gap     [expr {($core_urx - $core_llx - 3 * $macro_width) / 4.0}]
-    set end_gap $gap
-}
+set gap       [expr {($core_urx - $core_llx - 3 * $macro_width) / 4.0}]
+set end_gap   $gap
 
 # SRAM index to column and row. Banks b and b+1 face each other, and the
 # ping-pong buffers sit at the east end under the DMA pins.

@@ -9,19 +9,95 @@ load_stage 6_cts 1
 # Layers
 # -----------------------------------------------------------------------------
 
-# Signals stay on Metal1 to Metal5. Metal2 and Metal3 carry most pin access,
-# so they keep the larger share of spare capacity to shorten detailed routing.
+# Signals stay on Metal1 to Metal5. Metal2 keeps the larger share of spare
+# capacity for pin access. The memory channel carries the SRAM data sideways
+# to the gaps on the horizontal layers, and with 0.5 on Metal3 and 0.15 on
+# Metal5 it overflowed by one or two tracks along its whole height next to
+# the middle macros (84 overflows after 50 iterations, r10).
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.10
+
+# -----------------------------------------------------------------------------
+# SRAM antenna diodes
+# -----------------------------------------------------------------------------
+
+# The SRAM abstract carries no antenna areas, so check_antennas and repair
+# pass nets across the macro edge that the kit's rules would fail. A diode
+# is placed beside every SRAM input with a logic driver and beside every
+# gate input that an SRAM output drives, before the router sees the nets.
+set block  [ord::get_db_block]
+set diode  [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {iterm} {
+    global block diode diodes
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+    }
+    set inst [odb::dbInst_create $block $diode "sram_diode_$diodes"]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    incr diodes
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isInputSignal]} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [string match {sg13g2_tie*} [[[$driver getInst] getMaster] getName]]} continue
+            add_diode $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [$load getInst] ne $inst} {
+                    add_diode $load
+                }
+            }
+        }
+    }
+}
+puts "SRAM antenna diodes: $diodes"
+global_connect
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
 
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# -----------------------------------------------------------------------------
+# Setup repair on routed wires
+# -----------------------------------------------------------------------------
+
+# The placement estimate misses the detours of long nets. On r10 the store
+# data from the operand registers to the east SRAMs came out 0.75 ns short
+# at global route, on a 0.19 pF wire driven by an a21oi_2. Those wires are
+# buffered and the paths sized with the routed parasitics, and the changed
+# nets are routed again.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0 -sequence "unbuffer,sizeup,swap,buffer,clone,split" -max_buffer_percent 1
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+# -----------------------------------------------------------------------------
+# Antennas and fill
+# -----------------------------------------------------------------------------
+
 repair_antennas -iterations 5 -ratio_margin 30
 
 # Fill cells go in before detailed routing, where they route clean. The kit's

@@ -1,15 +1,18 @@
 # =============================================================================
-# hold.tcl : Hold repair at one corner
+# hold.tcl : Hold repair at both corners
 # =============================================================================
 
-# Each corner gets a session of its own (see setup.tcl). The SRAM inputs
-# miss hold at the slow corner too, so both corners are repaired in turn.
-set corners $::env(HOLD_CORNER)
+# Both corners are loaded so that no hold buffer spends slow-corner setup
+# slack. Repaired at the fast corner alone (r10), one delay cell on a shared
+# operand register output cost the shifter paths 0.65 ns. With both corners
+# the control clock's fast latency is taken from the slow corner up to its
+# gate (see setup.tcl), so hold on clk_ctrl paths is repaired with some
+# pessimism, where setup has a 14.28 ns period to spare.
 source flow/setup.tcl
-load_stage $::env(HOLD_FROM) 1
+load_stage 6_tree 1
 
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 global_connect
 
 set_placement_padding -global -left 1 -right 1
@@ -19,6 +22,6 @@ check_placement -verbose
 
 estimate_parasitics -placement
 source flow/report.tcl
-report_stage hold_$corners
+report_stage hold
 
-save_stage $::env(HOLD_TO)
+save_stage 6_cts

@@ -22,7 +22,7 @@ proc um {value} {
 
 # Targets
 set utilization_target 46.0
-set utilization_margin 2.0
+set utilization_margin 4.0
 set aspect_target      1.6
 set channel_range      {85.0 100.0}
 set halo               10.0
@@ -61,8 +61,10 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
 puts [format "utilization %.1f %% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
-if {abs($utilization - $utilization_target) > $utilization_margin} {
-    fail [format "utilization %.1f %%, target %.0f %% within %.0f points" $utilization $utilization_target $utilization_margin]
+# The target holds after the tree and repair, which added 2.5 points on r10,
+# so the placed design lies at most that margin below it.
+if {$utilization > $utilization_target || $utilization < $utilization_target - $utilization_margin} {
+    fail [format "utilization %.1f %%, not within %.0f points below the %.0f %% target" $utilization $utilization_margin $utilization_target]
 }
 
 # -----------------------------------------------------------------------------

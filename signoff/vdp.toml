@@ -27,3 +27,19 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and the eight chains are inserted by the flow, the RTL ties scan_out to 0"
+
+# Asynchronous resets
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through a two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ctrl_n"]
+to     = ["u_ctrl_reset_sync.stage1"]
+modes  = ["func"]
+reason = "control reset, sampled as data by a two-stage synchronizer on clk_ctrl whose output clears the control registers synchronously"
