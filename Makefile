@@ -29,7 +29,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan pdn place cts groute route gds ci-flow check-flow clean-flow \
+.PHONY: synth floorplan scan pdn place cts groute route eco gds ci-flow check-flow clean-flow \
         bench xcheck early ci cases picture scan-shift tree-report regfile-paths utilization \
         final-scan-shift signoff
 
@@ -41,6 +41,7 @@ place:     $(FLOW_BUILD)/5_place.odb
 cts:       $(FLOW_BUILD)/6_cts.odb
 groute:    $(FLOW_BUILD)/7_groute.odb
 route:     $(FLOW_BUILD)/8_route.odb
+eco:       $(FLOW_BUILD)/8_eco.odb
 gds:       $(FLOW_BUILD)/vdp.gds
 
 # -----------------------------------------------------------------------------
@@ -87,7 +88,10 @@ $(FLOW_BUILD)/7_groute.odb: $(FLOW_BUILD)/6_cts.odb flow/global_route.tcl $(SETU
 $(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/7_groute.odb flow/detail_route.tcl $(SETUP)
 	$(call stage,detail_route)
 
-$(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_route.odb flow/finish.tcl $(SETUP)
+$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_route.odb flow/eco.tcl $(SETUP)
+	$(call stage,eco)
+
+$(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_eco.odb flow/finish.tcl $(SETUP)
 	$(call stage,finish)
 
 # klayout finds the LEFs relative to the DEF's folder, so the technology file

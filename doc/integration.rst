@@ -9,8 +9,7 @@ Rangeley-VDP Integration Notes
 decode unit and the frame DMA, which abut its north edge. Every port sits on
 that edge. The block uses Metal1 to Metal5 for signals and Metal5 and
 TopMetal1 for its power grid, and it leaves TopMetal2 to the chip. The
-die is about 1,792 um by 1,120 um by estimate, and its final size is fixed at
-RTL freeze.
+die is 2,064 um by 1,290 um, fixed at RTL freeze.
 
 
 2. Clocks
@@ -54,7 +53,7 @@ In scan mode both synchronizers are bypassed to their ports. The tester holds
 4. Pins
 =======
 
-All 458 pins sit on the north edge at a pitch of 3.84 um, centred on the
+All 458 pins sit on the north edge at a pitch of 4.32 um, centred on the
 edge, on Metal2 and Metal4 in turn. The table gives their order from west to
 east, numbered from 1. Vectors run from bit 0 in the west. The LEF view gives
 each pin's exact position.
@@ -120,7 +119,7 @@ of 5%, for example, the chip's own grid has 2%.
 6. Scan
 =======
 
-The block has full scan with eight chains of at most 400 flip-flops, from
+The block has full scan with eight chains of 553 or 554 flip-flops, from
 ``scan_in[i]`` to ``scan_out[i]``, shifted at 25 MHz. The table gives the
 settings of the two modes.
 
@@ -151,24 +150,34 @@ other buffer.
 8. Hand-off Views
 =================
 
-The views below are delivered with the block. The Makefile target that
-writes them (``make handoff``, into ``build/handoff/``) is not written yet,
-because no routed database exists.
+``make views`` writes the views below into ``build/flow/views/`` from the
+routed database, each corner's parasitics and timing model in a session of
+its own. The GDS is ``build/flow/vdp.gds``.
 
 =============================================  ==============================
 View                                           File
 =============================================  ==============================
 Layout                                         ``vdp.gds``
-Abstract                                       ``vdp.lef``
-Scan-inserted netlist                          ``vdp.v``
-Constraints, functional and shift modes        ``vdp_func.sdc``,
-                                               ``vdp_shift.sdc``
-Timing models, one for each corner             ``vdp_slow_1p08V_125C.lib``,
-                                               ``vdp_typ_1p20V_25C.lib``,
-                                               ``vdp_fast_1p32V_m40C.lib``
-Parasitics                                     ``vdp.spef``
-Register file read and forwarding slack        ``vdp_regfile_timing.rpt``
+Abstract, every layer up to TopMetal1 blocked  ``vdp.lef``
+Scan-inserted netlist, without fill cells      ``vdp.v``
+Functional-mode constraints                    ``vdp.sdc``
+Timing models                                  ``vdp_slow.lib``,
+                                               ``vdp_typ.lib``,
+                                               ``vdp_fast.lib``
+Parasitics                                     ``vdp_slow.spef``,
+                                               ``vdp_typ.spef``,
+                                               ``vdp_fast.spef``
+Register file read and forwarding slack        ``reports/regfile_paths_slow.txt``,
+                                               ``reports/regfile_paths_fast.txt``
 =============================================  ==============================
+
+The timing models time the AXI4-Lite ports against ``clk`` through the
+control clock gate, because the model writer drops every arc of an internal
+generated clock. The chip must therefore time them with a multicycle of two
+between its 70 MHz AXI master clock and the block's ``clk``. The models carry
+no on-chip variation, so the chip applies its own 5% derate. ``vdp.sdc``
+names internal register pins and fits the flat netlist only. No shift-mode
+constraints are handed over; ``constraints/shift.sdc`` is the source.
 
 
 9. Figures Not Yet Measured

@@ -77,18 +77,19 @@ set_placement_padding -global -left 0 -right 0
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 
 # -----------------------------------------------------------------------------
-# Setup repair on routed wires
+# Long wires on routed parasitics
 # -----------------------------------------------------------------------------
 
 # The placement estimate misses the detours of long nets. On r10 the store
 # data from the operand registers to the east SRAMs came out 0.75 ns short
-# at global route, on a 0.19 pF wire driven by an a21oi_2. Those wires are
-# buffered and the paths sized with the routed parasitics, and the changed
-# nets are routed again.
+# at global route, on a 0.19 pF wire driven by an a21oi_2. Such wires are
+# buffered here with the routed parasitics. Setup repair is left to the ECO
+# on the routed database: inside incremental routing repair_timing stopped
+# with GRT-0229 (an edge usage of 65535, r11), and a repair of every
+# endpoint had not finished its first pass after 15 minutes (r10).
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.0 -sequence "unbuffer,sizeup,swap,buffer,clone,split" -max_buffer_percent 1
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
@@ -113,12 +114,5 @@ check_placement -verbose
 estimate_parasitics -global_routing
 source flow/report.tcl
 report_stage global_route
-
-# Static drop at the slow corner's supply with the tool's default activity,
-# fed from the TopMetal1 block pins
-foreach {net volts} {VDD 1.08 VSS 0.0} {
-    set_pdnsim_net_voltage -net $net -voltage $volts
-    analyze_power_grid -net $net -corner slow -voltage_file $build/reports/ir_$net.csv
-}
 
 save_stage 7_groute
