@@ -30,7 +30,7 @@ endef
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan scan pdn place cts groute route eco gds ci-flow check-flow clean-flow \
-        bench xcheck early ci cases picture scan-shift tree-report regfile-paths utilization \
+        bench xcheck early ci cases picture picture-routed scan-shift tree-report regfile-paths utilization \
         final-scan-shift signoff
 
 synth:     $(FLOW_BUILD)/1_synth.v
@@ -79,8 +79,11 @@ $(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_pdn.odb flow/place.tcl flow/scan_stit
 $(FLOW_BUILD)/6_tree.odb: $(FLOW_BUILD)/5_place.odb flow/cts.tcl $(SETUP)
 	$(call stage,cts)
 
-$(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/6_tree.odb flow/hold.tcl $(SETUP)
+$(FLOW_BUILD)/6_hold.odb: $(FLOW_BUILD)/6_tree.odb flow/hold.tcl $(SETUP)
 	$(call stage,hold)
+
+$(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/6_hold.odb flow/hold_shift.tcl constraints/shift.sdc $(SETUP)
+	$(call stage,hold_shift)
 
 $(FLOW_BUILD)/7_groute.odb: $(FLOW_BUILD)/6_cts.odb flow/global_route.tcl $(SETUP)
 	$(call stage,global_route)
@@ -88,23 +91,27 @@ $(FLOW_BUILD)/7_groute.odb: $(FLOW_BUILD)/6_cts.odb flow/global_route.tcl $(SETU
 $(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/7_groute.odb flow/detail_route.tcl $(SETUP)
 	$(call stage,detail_route)
 
+# The timing ECO on the routed database is not yet part of the main line:
+# its repair inside incremental routing has not finished in a trial (r11).
 $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_route.odb flow/eco.tcl $(SETUP)
 	$(call stage,eco)
 
-$(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_eco.odb flow/finish.tcl $(SETUP)
+$(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_route.odb flow/finish.tcl $(SETUP)
 	$(call stage,finish)
 
 # klayout finds the LEFs relative to the DEF's folder, so the technology file
 # is written there.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# The kit's SRAM GDS itself holds four empty edge and corner cells.
+SRAM_EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_16x2_(EDGE_TB|CORNER|LE_con_corner|LE_con_edge_lr)$$
 $(FLOW_BUILD)/vdp.gds: $(FLOW_BUILD)/9_final.odb
 	cp $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOW_BUILD)/klayout_tech.lef
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	    --output $(FLOW_BUILD)/klayout.lyt --reference-dir $(FLOW_BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map \
 	    --lef-files $(FLOW_BUILD)/klayout_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	    $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
-	nice klayout -zz -rd design_name=vdp -rd in_def=$(FLOW_BUILD)/9_final.def \
+	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' nice klayout -zz -rd design_name=vdp -rd in_def=$(FLOW_BUILD)/9_final.def \
 	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds" \
 	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
@@ -153,6 +160,11 @@ picture: $(FLOW_BUILD)/5_place.odb
 	STAGE_DB=$< STAGE_DEF=$(FLOW_BUILD)/5_place.def $(OPENROAD) scripts/write_def.tcl
 	$(PYTHON) scripts/layout_image.py $(FLOW_BUILD)/5_place.def doc/layout_place.png \
 	    $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+
+# Routed layout picture for the README, Metal2 to TopMetal1 from the GDS
+picture-routed: $(FLOW_BUILD)/vdp.gds
+	nice klayout -zz -r scripts/gds_image.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp \
+	    -rd out=doc/layout_routed.png -rd width=1200
 
 # Scan shift through all eight chains of the placed netlist
 scan-shift: $(FLOW_BUILD)/5_place.odb

@@ -142,7 +142,8 @@ flip-flop at its pin.
 ----------------
 
 The table lists the registers. Reset values are those after a core reset,
-with ``NUM_REGS`` = 16.
+with ``NUM_REGS`` = 16. Every register is a 32-bit word, and address bits
+[1:0] of ``axi_awaddr`` and ``axi_araddr`` are ignored.
 
 ============  ===========  ======  ==========  ==================================================
 Address       Name         Access  Reset       Fields

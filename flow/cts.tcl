@@ -25,6 +25,34 @@ set_wire_rc -clock -layer Metal4
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 200 -apply_ndr none
+# The root of each operand register's gated tree drove 16 leaf buffers,
+# twice the kit's fanout limit (sign-off, r11). Such drivers get one more
+# level, a buf_16 for each group of at most eight loads sorted west to east.
+set block [ord::get_db_block]
+set split 0
+foreach inst [$block getInsts] {
+    if {![string match {clkbuf*} [$inst getName]] && ![string match {delaybuf*} [$inst getName]]} continue
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [list [lindex [$iterm getAvgXY] 1] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set pins [lmap load [lrange $loads $first [expr {$first + $size - 1}]] {sta::find_pin [lindex $load 1]}]
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [sta::find_net [$net getName]] -load_pins $pins \
+            -buffer_name clksplit_$split -net_name clksplit_net_$split
+        incr split
+    }
+}
+puts "clock loads split under $split new buffers"
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
@@ -40,9 +68,9 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 # No rebuffering move, as at placement
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
 global_connect
 
 set_placement_padding -global -left 1 -right 1

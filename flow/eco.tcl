@@ -5,6 +5,11 @@
 source flow/setup.tcl
 load_stage 8_route 1
 
+# Fill cells leave room for repair buffers. They are taken out before the
+# parasitics are read, since removing them later leaves the estimator in an
+# inconsistent state (EST-0104).
+remove_fillers
+
 # -----------------------------------------------------------------------------
 # Extracted parasitics
 # -----------------------------------------------------------------------------
@@ -51,15 +56,17 @@ set before [net_signatures]
 # Repair
 # -----------------------------------------------------------------------------
 
-remove_fillers
 global_route -start_incremental
 
-# The unbuffering move is left out, since it is the one move that deletes
-# routed nets. At global route, repair_timing stopped incremental routing
-# with GRT-0229 (r11), and the cause was not found.
-repair_design
+# Routing moved the SRAM clock pins about 0.3 ns behind the operand
+# registers that drive their data inputs, whose hold time is 0.87 ns at the
+# slow corner, so about 300 endpoints missed hold after detailed routing
+# (r11) while setup kept 0.87 ns. Hold is repaired here with extracted
+# parasitics, and setup only where it fails. The unbuffering move is left
+# out: at global route, repair_timing inside incremental routing stopped
+# with GRT-0229, and removed buffers are the one move that deletes nets.
 repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap,buffer" -max_buffer_percent 1
-repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -88,8 +95,7 @@ repair_antennas -iterations 3 -ratio_margin 30
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-    -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/reports/eco_antenna.rpt
 
 # -----------------------------------------------------------------------------

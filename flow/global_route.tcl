@@ -89,7 +89,7 @@ global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 # endpoint had not finished its first pass after 15 minutes (r10).
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

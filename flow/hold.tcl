@@ -12,7 +12,7 @@ source flow/setup.tcl
 load_stage 6_tree 1
 
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
+repair_timing -hold -hold_margin 0.06 -setup_margin 0.0
 global_connect
 
 set_placement_padding -global -left 1 -right 1
@@ -24,4 +24,4 @@ estimate_parasitics -placement
 source flow/report.tcl
 report_stage hold
 
-save_stage 6_cts
+save_stage 6_hold

@@ -34,11 +34,14 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 # -----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 # Setup is repaired here already, so that the placed database shows what the
-# netlist can reach before the tree is built.
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone,split" -max_buffer_percent 2
+# netlist can reach before the tree is built. The 0.2 ns margin and the 20%
+# slew and capacitance margins cover what the heavier wires of setup.tcl
+# still miss against extraction; the SRAM pins broke their slew and
+# capacitance limits at sign-off without them (r11).
+repair_timing -setup -setup_margin 0.2 -sequence "unbuffer,sizeup,swap,buffer,clone,split" -max_buffer_percent 2
 
 # The rebuffering move strings single-fanout buf_1 cells into chains of 20 to
 # 45 on a side input, which then sit on the critical path. Every chain link
@@ -63,7 +66,7 @@ puts "rebuffer chain links removed: [llength $chain_links]"
 if {[llength $chain_links] > 0} {
     remove_buffers {*}$chain_links
 }
-repair_timing -setup -sequence "unbuffer,sizeup,swap,clone,split"
+repair_timing -setup -setup_margin 0.2 -sequence "unbuffer,sizeup,swap,clone,split"
 global_connect
 
 set_placement_padding -global -left 1 -right 1

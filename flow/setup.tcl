@@ -38,24 +38,48 @@ foreach corner $corners {
 
 # The scan controls are left free in the flow. Under case analysis the
 # repair steps would neither buffer their trees (every flop's enable) nor fix
-# hold on the shift paths. Sign-off holds them in each mode.
-proc read_constraints {} {
-    read_sdc constraints/func.sdc
-    unset_case_analysis [get_ports {scan_en scan_mode}]
+# hold on the shift paths. Sign-off holds them in each mode. The shift mode
+# is read only for its own hold repair, with both controls held.
+proc read_constraints {{mode func}} {
+    read_sdc constraints/$mode.sdc
+    if {$mode eq "func"} {
+        unset_case_analysis [get_ports {scan_en scan_mode}]
+    }
+}
+
+# Extraction at the slow corner (max RC) read 1.18 times the placement
+# estimate's wire capacitance over 2,417 nets of the routed r11 block, and
+# up to 1.5 times on the long nets between the memory channel, the bundle
+# registers and the operand registers, where sign-off then missed setup by
+# 1.18 ns. Repair therefore sees signal wires 25% heavier than the platform's
+# correlation (setRC.tcl), whose values are repeated here.
+set wire_scale 1.25
+proc scale_wire_rc {} {
+    set scale $::wire_scale
+    set_wire_rc -signal -resistance [expr {2.07259e-03 * $scale}] -capacitance [expr {1.73072e-04 * $scale}]
+    foreach {layer resistance capacitance} {
+        Metal2 2.53519e-03 1.69121e-04
+        Metal3 1.54329e-03 1.82832e-04
+        Metal4 6.31424e-04 1.66454e-04
+        Metal5 6.84051e-04 8.57431e-05
+    } {
+        set_layer_rc -layer $layer -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
+    }
 }
 
 # Every stage but the first starts from the previous stage's database. Once
 # the tree is built, the port budgets count from the registers' mean clock
 # arrival, which the constraints find only with clock_tree_built set.
-proc load_stage {name {tree 0}} {
+proc load_stage {name {tree 0} {mode func}} {
     global build
     read_db $build/$name.odb
     set ::clock_tree_built $tree
-    read_constraints
+    read_constraints $mode
     if {$tree} {
         set_propagated_clock [all_clocks]
     }
     source $::platform_dir/setRC.tcl
+    scale_wire_rc
     set_dont_use $::fixed_cells
 }
 

@@ -349,18 +349,24 @@ class Case:
         self.wait_dma_idle()
         self.sync()
 
-        # Every SRAM through the DMA port, with one buffer swap
+        # Every SRAM through the DMA port, with one buffer swap. Beats with a
+        # bit that nothing has written are skipped, since the SRAMs power up
+        # with unknown contents.
+        memory = self.m.memory
         for beat in range(512):
-            self.dma_read(beat)
+            if memory.beat_written(beat):
+                self.dma_read(beat)
         for beat in range(128):
-            self.dma_read(0x200 | beat)
+            if memory.beat_written(0x200 | beat):
+                self.dma_read(0x200 | beat)
         self.dma_drain()
         self.sync()
         self.axi_write(BANK_MAP, self.m.memory.bank_map ^ 1)
         self.axi_read(BANK_MAP)
         self.sync()
         for beat in range(128):
-            self.dma_read(0x200 | beat)
+            if memory.beat_written(0x200 | beat):
+                self.dma_read(0x200 | beat)
         self.dma_drain()
         self.sync()
 

@@ -307,6 +307,8 @@ class Scratchpad:
 
     def __init__(self):
         self.sram = [[0] * 256 for _ in range(6)]
+        # Bits that a store or a DMA write has set; the rest power up unknown
+        self.written = [[0] * 256 for _ in range(6)]
         self.bank_map = 0
 
     def core_buffer(self):
@@ -324,6 +326,7 @@ class Scratchpad:
         index &= 0x3FF
         old = self.sram[index & 3][index >> 2]
         self.sram[index & 3][index >> 2] = (old & ~mask | value & mask) & MASK32
+        self.written[index & 3][index >> 2] |= mask & MASK32
 
     def srams_of(self, address, store):
         address &= 0x1FFF
@@ -349,6 +352,7 @@ class Scratchpad:
         address &= 0x1FFF
         if address & 0x1000:
             self.sram[self.core_buffer()][(address >> 2) & 0xFF] = value & MASK32
+            self.written[self.core_buffer()][(address >> 2) & 0xFF] = MASK32
         else:
             self.set_window_word((address >> 2) & 0x3FF, value)
 
@@ -372,6 +376,10 @@ class Scratchpad:
                     mask |= 0xFF << (8 * k)
             word = (data >> (32 * half)) & MASK32
             self.sram[s][row] = (self.sram[s][row] & ~mask | word & mask) & MASK32
+            self.written[s][row] |= mask
+
+    def beat_written(self, beat):
+        return all(self.written[s][row] == MASK32 for s, row in self.beat_words(beat))
 
     def dma_read(self, beat):
         (s0, r0), (s1, r1) = self.beat_words(beat)

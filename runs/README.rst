@@ -22,6 +22,8 @@ r05    a9fe6dc / 60fbaaf           global route    -1.144    -174.8     0.057 (0
 r06    07e40ce / 203ae58           placement       -0.836    -17.6      0.030 (-0.019)   not run   --     840,945
 r07    ec35423 / ec35423           placement       -0.651    -13.8      0.030 (-0.019)   not run   --     831,837
 r08    ec35423 / c639180           placement       -0.198    -2.9       0.030 (-0.019)   not run   --     833,263
+r09    ec35423 / 9529a4c           clock tree      not run   not run    not run          not run   --     --
+r10    ec35423 / 9529a4c           global route    -0.753    -159.9     0.023 (0.006)    84        --     897,566
 =====  ==========================  ==============  ========  =========  ===============  ========  =====  ==========
 
 2. Records
@@ -35,3 +37,5 @@ r08    ec35423 / c639180           placement       -0.198    -2.9       0.030 (-
 - r06_thread_count.rst: 8 threads, the loop back at -0.836 ns, a second repair round gains nothing
 - r07_shifter_decode.rst: shifter decode in RD, CI run at 8 threads
 - r08_rebuffer_chains.rst: buffering repair with rebuffer chains removed, placement within target
+- r09_tree_buffer_distance.rst: trunk buffers 200 um apart, tree within skew and insertion limits
+- r10_first_pass_channel.rst: hold repair with both corners, memory channel overflow, outline at RTL freeze

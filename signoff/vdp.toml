@@ -43,3 +43,10 @@ from   = ["rst_ctrl_n"]
 to     = ["u_ctrl_reset_sync.stage1"]
 modes  = ["func"]
 reason = "control reset, sampled as data by a two-stage synchronizer on clk_ctrl whose output clears the control registers synchronously"
+
+# Structure
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every control register is a 32-bit word on a word-aligned address, so the two low address bits are not decoded"

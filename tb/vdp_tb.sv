@@ -143,11 +143,11 @@ module vdp_tb;
 
   string test_name;
   string case_dir;
-  int    seed;
+  int    seed = '0;
   real   period_ns;
 
-  int flag_count;
-  int rsp_count;
+  int flag_count = '0;
+  int rsp_count = '0;
 
   initial begin
     test_name = "alu";
@@ -180,7 +180,7 @@ module vdp_tb;
   // Clock, cycle count and the control clock phase
   // ---------------------------------------------------------------------------
 
-  int unsigned cycle;
+  int unsigned cycle = '0;
 
   initial begin
     clk = 1'b0;
@@ -201,7 +201,7 @@ module vdp_tb;
   // Error reporting and random numbers
   // ---------------------------------------------------------------------------
 
-  int    errors;
+  int    errors = '0;
   string first_error;
 
   task automatic fail(input string message);
@@ -214,7 +214,7 @@ module vdp_tb;
     end
   endtask
 
-  int unsigned lfsr_state;
+  int unsigned lfsr_state = '0;
 
   function automatic int unsigned random_next();
     lfsr_state ^= lfsr_state << 13;
@@ -231,21 +231,21 @@ module vdp_tb;
   // Shared state of the stream threads
   // ---------------------------------------------------------------------------
 
-  bit  started;
-  int  arrived [4];
-  int  core_epoch;
-  bit  core_reset_active;
-  bit  ctrl_reset_active;
-  int  core_release_cycle;
-  int  ctrl_steps;
-  int  core_assert_step;
-  int  core_release_step;
-  int  ctrl_assert_step;
-  int  ctrl_resets;
+  bit  started = '0;
+  int  arrived [4] = '{default: 0};
+  int  core_epoch = '0;
+  bit  core_reset_active = '0;
+  bit  ctrl_reset_active = '0;
+  int  core_release_cycle = '0;
+  int  ctrl_steps = '0;
+  int  core_assert_step = '0;
+  int  core_release_step = '0;
+  int  ctrl_assert_step = '0;
+  int  ctrl_resets = '0;
   int  ctrl_release_step = -100;
-  bit  scan_release;
-  bit  halted_window;
-  int  dma_outstanding;
+  bit  scan_release = '0;
+  bit  halted_window = '0;
+  int  dma_outstanding = '0;
   int  swap_address_cycle = INF;
   int  swap_response_cycle = INF;
 
@@ -326,9 +326,9 @@ module vdp_tb;
   // Bundle stream
   // ---------------------------------------------------------------------------
 
-  int bundle_index;
-  int bundle_epoch;
-  int bundles_accepted;
+  int bundle_index = '0;
+  int bundle_epoch = '0;
+  int bundles_accepted = '0;
 
   task automatic bundle_skip_epoch();
     // Skip to the next epoch marker, passing its barriers
@@ -421,14 +421,14 @@ module vdp_tb;
   // Flags stream and the latency bound
   // ---------------------------------------------------------------------------
 
-  int          flag_index;
-  logic [15:0] flags_last;
-  int          pulse_previous;
-  int          figure_previous;
-  int          figure_count;
-  int          figure_max;
-  int          freeze_cycle [64];
-  int          latency_max;
+  int          flag_index = '0;
+  logic [15:0] flags_last = '0;
+  int          pulse_previous = '0;
+  int          figure_previous = '0;
+  int          figure_count = '0;
+  int          figure_max = '0;
+  int          freeze_cycle [64] = '{default: 0};
+  int          latency_max = '0;
 
   function automatic bit is_freeze(input int at);
     return freeze_cycle[at % 64] == at;
@@ -490,14 +490,14 @@ module vdp_tb;
   // DMA request stream
   // ---------------------------------------------------------------------------
 
-  int dma_index;
-  int dma_epoch;
-  int rsp_hold_until;
+  int dma_index = '0;
+  int dma_epoch = '0;
+  int rsp_hold_until = '0;
   int timed_accept [$];
   int timed_bound [$];
   int read_accept [$];
-  int read_count;
-  bit read_skipped [MAX_RSP];
+  int read_count = '0;
+  bit read_skipped [MAX_RSP] = '{default: 0};
 
   task automatic dma_skip_epoch();
     while (dma_mem[dma_index][127:120] != D_EPOCH[7:0]
@@ -600,10 +600,10 @@ module vdp_tb;
   // DMA responses
   // ---------------------------------------------------------------------------
 
-  int          rsp_index;
-  logic [63:0] rsp_last;
-  bit          rsp_held;
-  bit          rsp_timed_open;
+  int          rsp_index = '0;
+  logic [63:0] rsp_last = '0;
+  bit          rsp_held = '0;
+  bit          rsp_timed_open = '0;
 
   always @(negedge clk) begin
     if (started) begin
@@ -709,17 +709,17 @@ module vdp_tb;
   // AXI4-Lite master, one step per control clock edge
   // ---------------------------------------------------------------------------
 
-  int          axi_index;
-  logic [1:0]  bresp_last;
-  logic [1:0]  rresp_last;
-  logic [31:0] rdata_last;
-  bit          b_held;
-  bit          r_held;
-  bit          axi_aborted;
-  bit          write_open;
-  bit          read_open;
-  bit          b_allowed;
-  bit          r_allowed;
+  int          axi_index = '0;
+  logic [1:0]  bresp_last = '0;
+  logic [1:0]  rresp_last = '0;
+  logic [31:0] rdata_last = '0;
+  bit          b_held = '0;
+  bit          r_held = '0;
+  bit          axi_aborted = '0;
+  bit          write_open = '0;
+  bit          read_open = '0;
+  bit          b_allowed = '0;
+  bit          r_allowed = '0;
 
   task automatic ctrl_step();
     do @(negedge clk); while (!ctrl_edge_next());
@@ -1048,7 +1048,7 @@ module vdp_tb;
   // Reset events
   // ---------------------------------------------------------------------------
 
-  int sys_index;
+  int sys_index = '0;
 
   task automatic core_reset(input int cycles);
     scan_release = 1'b0;
