@@ -217,12 +217,13 @@ regfile-paths: $(FINAL_DB) $(VIEWS)/vdp_slow.spef $(VIEWS)/vdp_fast.spef
 	    $(OPENROAD) scripts/regfile_paths.tcl > $(LOGS)/regfile_paths_fast.log
 
 # Utilization as the specification defines it, of the placed design before
-# the tree and again of the routed block
+# the tree and again of the routed block. The routed bound is the 46% target
+# plus two points.
 utilization: $(FLOW_BUILD)/5_place.odb $(FINAL_DB)
 	@mkdir -p $(LOGS)
 	UTIL_DB=$(FLOW_BUILD)/5_place.odb UTIL_OUT=$(FLOW_BUILD)/reports/utilization_place.txt UTIL_MAX_PCT=46 \
 	    $(OPENROAD) scripts/utilization.tcl > $(LOGS)/utilization_place.log
-	UTIL_DB=$(FINAL_DB) UTIL_OUT=$(FLOW_BUILD)/reports/utilization_final.txt UTIL_MAX_PCT=50 \
+	UTIL_DB=$(FINAL_DB) UTIL_OUT=$(FLOW_BUILD)/reports/utilization_final.txt UTIL_MAX_PCT=48 \
 	    $(OPENROAD) scripts/utilization.tcl > $(LOGS)/utilization_final.log
 
 final-scan-shift: $(FINAL_DB)

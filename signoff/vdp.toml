@@ -5,10 +5,14 @@
 include = "signoff/vdp.limits.toml"
 design = "design.json"
 
+# The flow's build folder; another run is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/9_final.odb"
-gds   = "build/flow/vdp.gds"
+synth = "$flow/1_synth.v"
+odb   = "$flow/9_final.odb"
+gds   = "$flow/vdp.gds"
 
 # Modes
 
