@@ -180,16 +180,17 @@ names internal register pins and fits the flat netlist only. No shift-mode
 constraints are handed over; ``constraints/shift.sdc`` is the source.
 
 
-9. Figures Not Yet Measured
-===========================
+9. Measured Figures
+===================
 
-Placement has measured the cell count, area, utilization, scan chain
-lengths and the slow-corner slack before the clock tree, and the testbench
-has measured the SAD throughput. The README gives each figure with its run.
-No run has yet measured the slack of the current netlist after the clock tree
-or routing (the register file read and forwarding paths included), the clock
-skew and insertion delay, the hold padding at the SRAM inputs and port
-registers, the static IR drop or the power on the sustained workload. The
-kit's fast-corner SRAM model is characterised at -55 C, against -40 C for the
-cells, so fast-corner hold at the macro pins rests on that model and is an
-estimate.
+The first routed pass (run r11) measured the figures below; the README
+gives each with its run and commit. The clock tree kept 0.424 ns of skew and
+2.219 ns of insertion delay at the slow corner and 0.178 ns and 0.929 ns at
+the fast one, over every register and SRAM clock pin. The register file read
+paths hold 0.906 ns of setup slack at the slow corner. The forwarding paths
+miss setup by 1.175 ns there, so the block does not yet meet 140 MHz at the
+slow corner, and the Liberty models written from that database carry those
+misses. Static IR drop passed sign-off. Power on the sustained workload has
+not been measured by the project. The kit's fast-corner SRAM model is
+characterised at -55 C, against -40 C for the cells, so fast-corner hold at
+the macro pins rests on that model and is an estimate.

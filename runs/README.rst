@@ -7,7 +7,8 @@ Run Record
 
 Each row is one run of the flow on the full-size design. WNS, TNS and hold
 are at the slow corner after the stage reached (fast-corner hold in
-brackets), with placement parasitics up to the clock tree. Area is the
+brackets), with placement parasitics up to the clock tree and sign-off's
+extraction for the routed runs. Area is the
 standard-cell area without fill. A record of each run that decided something
 sits beside this file.
 
@@ -24,6 +25,8 @@ r07    ec35423 / ec35423           placement       -0.651    -13.8      0.030 (-
 r08    ec35423 / c639180           placement       -0.198    -2.9       0.030 (-0.019)   not run   --     833,263
 r09    ec35423 / 9529a4c           clock tree      not run   not run    not run          not run   --     --
 r10    ec35423 / 9529a4c           global route    -0.753    -159.9     0.023 (0.006)    84        --     897,566
+r11    ec35423 / b37c3ef           sign-off        -1.175    -134.3     (-0.028)         0         open   907,289
+r12    ec35423 / b9c3b27           sign-off        -0.771    -16.18     pass             0         --     948,969
 =====  ==========================  ==============  ========  =========  ===============  ========  =====  ==========
 
 2. Records
@@ -39,3 +42,5 @@ r10    ec35423 / 9529a4c           global route    -0.753    -159.9     0.023 (0
 - r08_rebuffer_chains.rst: buffering repair with rebuffer chains removed, placement within target
 - r09_tree_buffer_distance.rst: trunk buffers 200 um apart, tree within skew and insertion limits
 - r10_first_pass_channel.rst: hold repair with both corners, memory channel overflow, outline at RTL freeze
+- r11_first_routed_pass.rst: first routed GDS and whole sign-off, estimate against extraction
+- r12_heavier_repair_wires.rst: repair on heavier wires, antenna rounds, setup down to the forwarding loop

@@ -79,6 +79,19 @@ operand registers.
    -0.795   24  u_core.u_operand.g_register[*]     -> u_core.g_shift[*].u_shifter.e2_result[*]
    -0.789   52  u_core.u_operand.g_register[*]     -> u_core.u_operand.g_register[*]
 
+The worst path, from sign-off's report, carries four long nets on minimum
+cells (clock lines left out):
+
+::
+
+   Fanout  Cap (fF)  Slew    Delay   Time    Description
+     4     149.80    0.774   0.889   2.944   u_scratchpad.g_capture[1].word[31]/Q (sg13g2_sdfrbpq_1)
+     2      87.36    0.851   0.725   4.323   _093899_/Y (sg13g2_o21ai_1)
+     5      81.85    0.433   0.584   6.021   _094521_/X (sg13g2_mux2_1)
+     1      95.59    1.302   1.152   7.963   _118772_/Y (sg13g2_nand3_1)
+                                     9.698   u_core.u_operand.g_register[3].u_register.q[47]/D
+                                    -1.175   slack (VIOLATED)
+
 One path from the bundle register to an operand register read +0.138 ns with
 the placement estimate and -0.991 ns with the extracted parasitics, on the
 same database. Its net capacitances rose by 30 to 55%. Over 2,417 sampled

@@ -12,57 +12,83 @@ slave on the 70 MHz control clock gives status, bank mapping and debug access.
 The block is implemented flat on IHP SG13G2 at 140 MHz (7.14 ns at the slow
 corner).
 
-![Placement of run r08](doc/layout_place.png)
+![Routed layout of run r12](doc/layout_routed.png)
 
-Placement of run r08 (commit c639180): standard-cell density in blue, the six
-SRAMs in red, the 458 signal pins along the north edge in green. Drawn by
-`scripts/layout_image.py` (`make picture`).
+Routed layout of run r12 (commit b9c3b27): Metal2 to TopMetal1 from the
+GDS, the six SRAMs in two rows along the south edge, the memory channel
+between them and the logic above. Drawn by `scripts/gds_image.py` (`make
+picture-routed`).
 
 ## Status
 
-The block is not signed off. The RTL, specification, model, testbench and the
-flow through placement are in place, and CI passes on them. After placement
-the slow corner misses setup by 0.198 ns (TNS -2.9 ns, run r08 on commit
-c639180), within the
-placement target of about 5% of the period. RTL freeze has not been declared, so the
-outline is still the first sizing in `flow/floorplan.tcl`. No clock tree,
-route or GDS of the current RTL has been signed off, and no whole `signoff
-run` has been made yet.
+The block is not signed off. RTL freeze was declared at commit ec35423, the
+last change to `rtl/`, and the outline was then fixed at 2,064 um by 1,290 um
+from the area measured after the clock tree and hold repair of run r10
+(specification, section 10.1). Two routed passes of the frozen RTL exist,
+each a GDS from the committed scripts of its commit:
 
-The table gives each target against the measured figure, with the run and the
-commit that produced it.
+- r11 (flow of commit b37c3ef with the two fixes named in its record) had
+  the whole `signoff run`, DRC included. Slow-corner setup missed by 1.175 ns on 471 endpoints.
+- r12 (flow of commit b9c3b27, the current scripts) repairs on heavier
+  wires. Its sign-off run covered every group but DRC: setup misses
+  by 0.771 ns on 82 endpoints, all in the forwarding loop, and hold,
+  antennas, fanout and the SRAM pin limits pass.
 
-| Target | Specification | Measured | Run, commit | State |
+`signoff/pending` lists every miss of r12 with its figure. The table gives
+each target against the measured figure, with the run that produced it.
+
+| Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Bench on RTL, 12 runs | every run passes | 12 of 12 pass | r07, ec35423 | met |
-| SAD search throughput | at most 64 cycles per candidate | 64 | workload run, r07, ec35423 | met |
-| Latency, input register to write-back | at most 8 cycles | 8 (worst seen) | memory and dma runs, r07, ec35423 | met |
-| Coverage, lines and branches | 90% | 100% and 100% | r07, ec35423 | met |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | r07, ec35423 | met |
-| No unknown control output after reset (Icarus) | 0 failures | 21 passed, 0 failed | r07, ec35423 | met |
-| Scan shift through every chain | every chain passes | 8 of 8 (553 to 554 flip-flops) | r07, ec35423 | met |
-| Cell count | about 32,000 | 43,724 without synthesis buffers (NUM_REGS = 16) | r07, ec35423 | above estimate |
-| Setup at placement, slow corner | within about 5% (-0.36 ns) | -0.198 ns, TNS -2.9 ns | r08, c639180 | met |
-| Hold at placement (ideal clocks) | 0 | +0.030 ns slow, -0.019 ns fast | r07, ec35423 | open until the tree |
-| Utilization | 46% | 45.0% after placement | r08, c639180 | outline not yet refit |
-| Outline | 1.6:1, wide edge north | 2032 x 1270 um die | r07 | first sizing |
-| Early sign-off on the placed database | pass | lock, sdc, constrained, exceptions pass | r08, c639180 | met |
-| Clock skew / insertion | 0.6 ns / 2.7 ns | 1.42 ns skew, up to 2.41 ns latency | r05, a9fe6dc (older RTL) | open |
-| Global route overflow | 0 | 1,950 over the middle SRAM column | r05, a9fe6dc (older RTL) | open |
-| Setup and hold, routed, all corners and modes | no violation | not run | none | open |
-| Static IR drop | 3% per rail | not run | none | open |
-| DRC, LVS, antennas | clean | not run | none | open |
+| Bench on RTL, 12 runs | every run passes | 12 of 12 pass | sign-off r12 | met |
+| SAD search throughput | at most 64 cycles per candidate | 64 | sign-off r12 | met |
+| Latency, input register to write-back | at most 8 cycles | 8 (worst seen) | bench, r12 | met |
+| Coverage, lines and branches | 90% | 100% and 100% | sign-off r12 | met |
+| Mutants, all / control | 26 of 30 / 14 of 20 | pass | sign-off r12 | met |
+| Gate-level runs, synthesized and final netlist | every run from every start | 22 of 24 (forward case fails) | sign-off r12 | open |
+| No unknown control output after reset (Icarus) | 0 failures | 21 passed, 0 failed | CI | met |
+| Scan shift through every chain, final netlist | every chain passes | 8 of 8 (553 to 554 flip-flops) | r12 | met |
+| Cell count | about 32,000 (limit 64,000) | 43,724 without synthesis buffers | synthesis | above estimate |
+| Outline | 1.6:1 at 46% | 2,064 x 1,290 um, 46.2% of the r10 area | r10 | fixed |
+| Utilization, placed / routed | 46% | 45.3% / 48.1% | r12 | routed over |
+| Global route overflow | 0 | 0 | r12 | met |
+| Detailed route violations | 0 | 0 | r12 | met |
+| Clock skew / insertion, slow | 0.6 ns / 2.7 ns | 0.356 / 2.082 ns | r12 | met |
+| Clock skew / insertion, fast | 0.6 ns / 2.7 ns | 0.169 / 0.903 ns | r12 | met |
+| Setup, slow corner, sign-off | no violation | -0.771 ns, 82 endpoints, TNS -16.2 ns | sign-off r12 | open |
+| Hold, both modes, every corner, sign-off | no violation | pass | sign-off r12 | met |
+| Register file read, setup / hold, slow | positive | +0.770 / +1.622 ns | r12 | met |
+| Forwarding, setup / hold, slow | positive | -0.771 / +1.367 ns | r12 | open |
+| Slew, capacitance, fanout | kit limits, fanout 8 | 5 pins over the slew limit by up to 0.09 ns | sign-off r12 | open |
+| Port buffers | a buffer at every port | 146 ports without one | sign-off r12 | open |
+| Antennas | none | pass | sign-off r12 | met |
+| Static IR drop | 3% per rail | pass | sign-off r11 | met |
+| LVS | clean | pass (SRAMs as black boxes) | sign-off r11 | met |
+| DRC | clean | see below | sign-off r11 | open |
+| Equivalence, crossings | pass | pass | sign-off r12 | met |
 
 ## Running
 
 The test command is `make ci` (what `.ci/run` calls). It runs the bench with
 coverage and mutants, the four-state check, synthesis through placement with
-the floorplan and scan check, and the early sign-off on the placed database.
-It takes about 20 minutes with 8 threads, the thread count that every
-recorded figure uses, because placements at other counts differ. Single stages are `make synth`,
-`floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `route` and `gds`; each
-saves a database under `build/flow/` and restarts from the stage that changed.
-`make cases` regenerates the test cases from the model.
+the floorplan and scan check, the early sign-off on the placed database and
+the scan shift simulation. It takes about 30 minutes with 8 threads, the
+thread count that every recorded figure uses, because placements at other
+counts differ.
+
+Single stages are `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`,
+`groute`, `route` and `gds`; each saves a database under `build/flow/` and
+restarts from the stage that changed. `make views` writes the hand-off views
+(LEF, netlist, SDC, and SPEF and Liberty for each corner, each corner in its
+own session). `make signoff` rebuilds everything from a clean checkout, runs
+`signoff run signoff/vdp.toml` and then the project's own scripts: the scan
+shift simulation on the final netlist, the four-state check, the clock tree
+report (`scripts/clock_tree_report.tcl`), the register file read and
+forwarding paths (`scripts/regfile_paths.tcl`) and utilization
+(`scripts/utilization.tcl`), each at both corners where timing is involved.
+It takes about three hours. The block is flat, so no timing across a
+hierarchy is run. `make signoff` itself has not yet been run end to end from
+a clean checkout; r11 and r12 were built stage by stage with the same
+targets, and their sign-off and script runs were started by hand. `make cases` regenerates the test cases from the model.
 
 The project needs these tools, which it does not install: the `signoff`
 command (the project's sign-off; only SIGNOFF PASS counts as signed off),
@@ -77,30 +103,37 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
 | `rtl/` | SystemVerilog, one module per file; `vdp_pkg.sv` holds `NUM_REGS` and the encoding |
 | `doc/` | specification, interface, design review table, integration notes |
 | `model/` | Python reference model and the case generator |
-| `tests/cases/` | generated test cases; `tests/xcheck/` the four-state check |
+| `tests/cases/` | generated test cases; `tests/xcheck/` the four-state check, `tests/scan/` the scan shift simulation, `tests/paths/` notes on the path and utilization scripts |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
-| `scripts/` | floorplan and scan check, layout picture |
+| `scripts/` | floorplan and scan check, clock tree, register file paths, utilization, layout pictures |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | run table and records |
 
 ## Known weaknesses
 
-- The forwarding loop still sets the clock: -0.198 ns after placement (r08),
-  but -0.651 ns without the buffering repair (r07) and +1.5 ns in one
-  placement at 4 threads (r04), so its slack depends on where the placer puts
-  the operand registers. The repair removes chains of rebuffer cells that the
-  tool strings onto side inputs.
-- The cell count is about 30% above the 32,000-cell estimate even at the
-  smallest legal register file, mainly from 4,419 flip-flops against the
-  planned 2,900 (DMA queues and the crossing stages take about 1,300).
-- One mutant survived at earlier draws (`dbg_valid` in `vdp_ctrl_regs.sv`
-  never reset). Reading the RTL, it clears at the first edge inside any core
-  reset and has no visible effect, but this was not shown by a simulation.
-- The scan chains hold 553 or 554 flip-flops each (eight chains), above the
-  planned 400, because the flip-flop count is higher. The scan shift
-  simulation checks chain length and polarity, not the order of flip-flops
-  inside a chain.
+- Slow-corner setup misses by 1.175 ns after routing (r11). The flow's
+  placement estimate under-read the extracted wire capacitance by 18% on
+  average and by up to 55% on the long nets into the operand registers, so
+  repair stopped short. r12 repairs on heavier wires with a margin; whether
+  that closes the gap is measured by its sign-off.
+- The forwarding loop through the operand registers sets the clock, as the
+  architecture expects, and still misses after routing.
+- The timing ECO on the routed database (`flow/eco.tcl`) stopped inside the
+  tool in both trials (RSZ-0074, and GRT-0229 for the same repair at global
+  route), so it is not part of the main line.
+- The forward case fails gate-level simulation from random starts. Its cause
+  is not found.
+- Utilization after routing is 46.5% (r11), and the heavier repair of r12
+  adds more, against the 46% target that fixed the outline.
+- The cell count is about 37% above the 32,000-cell estimate, mainly from
+  4,431 flip-flops against the planned 2,900 (DMA queues and crossing stages).
+- The scan chains hold 553 or 554 flip-flops each, above the planned 400.
+  The scan shift simulation checks chain length and polarity, not the order
+  of flip-flops inside a chain.
 - The flow leaves `scan_en` and `scan_mode` free during repair so that their
   trees are buffered; sign-off holds them by case analysis in each mode.
+- The SRAMs are black boxes to LVS and have no antenna data; the flow places
+  a diode beside every SRAM input and every gate an SRAM output drives, and
+  the stricter antenna deck that would show the rest has not been run.
