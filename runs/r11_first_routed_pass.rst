@@ -143,5 +143,7 @@ therefore not part of the main line.
 The forward case's gate-level failure is not explained. Its closing dump
 reads a word whose lower half the model gives as 0 and the netlist as an
 unknown value. The case allows shadow reads, whose results may come from
-pipeline registers that nothing has written since power-up; this has not
-been traced.
+pipeline registers that nothing has written since power-up. The RTL bench
+fails the same way when Verilator starts from random values
+(``+verilator+rand+reset+2``), so the cause lies in the RTL or the model,
+not in the netlist; it has not been traced further.

@@ -63,6 +63,17 @@ SRAM pin limits were met.
                  u_core.u_regfile.g_entry[3].u_entry.u_gate.u_gate/GATE 2.6 ns (at most 2.507)
                  port_buffers: 146 ports meet logic with no buffer or pad between
 
+The run ended as follows; the antenna failure is the r11 row of the
+pending list, under which nothing failed any more. The pending list was
+then rewritten for r12.
+
+::
+
+   SIGNOFF FAIL vdp (not signed off): 24 passed; failed: antenna, slack; open: gatesim,
+   electrical; not run: frozen, drc, rebuilt, levels, faults, record
+   figures: cell_area_um2=9.4897e+05 wire_length_um=4.2292e+06 power_mw=42.166
+   setup_slack_ns=-0.77137 hold_slack_ns=0.015238 timed_endpoints=23648
+
 What remains of the setup misses is the forwarding loop from operand
 register to operand register, which the architecture expects to set the
 clock. The port buffer item was listed on r11 as well, among the electrical

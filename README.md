@@ -123,8 +123,11 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
 - The timing ECO on the routed database (`flow/eco.tcl`) stopped inside the
   tool in both trials (RSZ-0074, and GRT-0229 for the same repair at global
   route), so it is not part of the main line.
-- The forward case fails gate-level simulation from random starts. Its cause
-  is not found.
+- The forward case fails gate-level simulation from random starts. The RTL
+  fails the same way when Verilator starts it from random values
+  (`+verilator+rand+reset+2`), so some state that the model takes as 0 after
+  reset is not reset in the RTL, or the model is wrong. It is not yet traced,
+  and the RTL bench passes only because Verilator otherwise starts from 0.
 - Utilization after routing is 46.5% (r11), and the heavier repair of r12
   adds more, against the 46% target that fixed the outline.
 - The cell count is about 37% above the 32,000-cell estimate, mainly from
