@@ -117,7 +117,8 @@ runs are those of the top-level testbench.
      - Minor
      - The entries take the chain from ``Q_N`` of ``sg13g2_sdfrbp_1``, or
        one buffer a bit is budgeted.
-     - sign-off electrical check after scan insertion
+     - sign-off electrical check after scan insertion (fanout items pass
+       on run r12)
    * - DR-12
      - The rule that every input is captured at its pin would register
        ``scan_en`` and ``scan_mode``, which then take chain data at the

@@ -30,6 +30,14 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 }
 
 # -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# Sign-off wants a buffer between every switching port and its logic, and
+# r12 had 146 ports without one.
+buffer_ports -inputs -outputs
+
+# -----------------------------------------------------------------------------
 # Repair and legalization
 # -----------------------------------------------------------------------------
 

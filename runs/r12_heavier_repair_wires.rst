@@ -99,7 +99,12 @@ Utilization, routed (bound 48%)             48.14%, fail
 The heavier repair added 41,680 um2 of cells against r11, so the routed
 block sits 2.1 points above the 46% target that fixed the outline.
 
-5. Not checked
-==============
+5. Follow-up and not checked
+============================
+
+flow/place.tcl now runs buffer_ports before repair. Placed alone with that
+change, the block took 319 input and 133 output buffers and read the same
+-0.692 ns at 45.4%; the floorplan check, the early sign-off and the scan shift
+simulation passed on it. It has not been routed.
 
 DRC was not run on r12. The timing ECO was not tried on it.

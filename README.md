@@ -28,13 +28,17 @@ from the area measured after the clock tree and hold repair of run r10
 each a GDS from the committed scripts of its commit:
 
 - r11 (flow of commit b37c3ef with the two fixes named in its record) had
-  the whole `signoff run`, DRC included. Slow-corner setup missed by 1.175 ns on 471 endpoints.
+  the whole `signoff run`, DRC included. Slow-corner setup missed by
+  1.175 ns on 471 endpoints.
 - r12 (flow of commit b9c3b27, the current scripts) repairs on heavier
   wires. Its sign-off run covered every group but DRC: setup misses
   by 0.771 ns on 82 endpoints, all in the forwarding loop, and hold,
   antennas, fanout and the SRAM pin limits pass.
 
-`signoff/pending` lists every miss of r12 with its figure. The table gives
+After r12 the placement stage gained port buffers (`buffer_ports`); only its
+placement has been run (45.4%, -0.692 ns with the heavier wires, floorplan
+check, early sign-off and scan shift pass). `signoff/pending` lists every
+miss of r12 with its figure. The table gives
 each target against the measured figure, with the run that produced it.
 
 | Target | Specification | Measured | Run | State |
@@ -59,10 +63,10 @@ each target against the measured figure, with the run that produced it.
 | Register file read, setup / hold, slow | positive | +0.770 / +1.622 ns | r12 | met |
 | Forwarding, setup / hold, slow | positive | -0.771 / +1.367 ns | r12 | open |
 | Slew, capacitance, fanout | kit limits, fanout 8 | 5 pins over the slew limit by up to 0.09 ns | sign-off r12 | open |
-| Port buffers | a buffer at every port | 146 ports without one | sign-off r12 | open |
+| Port buffers | a buffer at every port | 146 ports without one; the flow now buffers 319 inputs and 133 outputs at placement, not yet routed | sign-off r12 | open |
 | Antennas | none | pass | sign-off r12 | met |
-| Static IR drop | 3% per rail | pass | sign-off r11 | met |
-| LVS | clean | pass (SRAMs as black boxes) | sign-off r11 | met |
+| Static IR drop | 3% per rail | pass | sign-off r12 | met |
+| LVS | clean | pass (SRAMs as black boxes) | sign-off r12 | met |
 | DRC | clean | see below | sign-off r11 | open |
 | Equivalence, crossings | pass | pass | sign-off r12 | met |
 
@@ -79,7 +83,8 @@ Single stages are `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`,
 `groute`, `route` and `gds`; each saves a database under `build/flow/` and
 restarts from the stage that changed. `make views` writes the hand-off views
 (LEF, netlist, SDC, and SPEF and Liberty for each corner, each corner in its
-own session). `make signoff` rebuilds everything from a clean checkout, runs
+own session). `make THREADS=8 signoff` rebuilds everything from a clean
+checkout at the recorded thread count, runs
 `signoff run signoff/vdp.toml` and then the project's own scripts: the scan
 shift simulation on the final netlist, the four-state check, the clock tree
 report (`scripts/clock_tree_report.tcl`), the register file read and
@@ -128,6 +133,10 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
   (`+verilator+rand+reset+2`), so some state that the model takes as 0 after
   reset is not reset in the RTL, or the model is wrong. It is not yet traced,
   and the RTL bench passes only because Verilator otherwise starts from 0.
+  The only registers of the core without a reset are the E2 registers of the
+  two multiply units (326 flip-flops). Starting them at 0 in a scratch copy
+  of the RTL left the failure unchanged, so they are not its cause. The
+  scratchpad's capture registers, which have no reset either, were not tried.
 - Utilization after routing is 46.5% (r11), and the heavier repair of r12
   adds more, against the 46% target that fixed the outline.
 - The cell count is about 37% above the 32,000-cell estimate, mainly from
