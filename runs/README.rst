@@ -29,6 +29,10 @@ r11    ec35423 / b37c3ef           sign-off        -1.175    -134.3     (-0.028)
 r12    ec35423 / b9c3b27           sign-off        -0.771    -16.18     pass             0         --     948,969
 =====  ==========================  ==============  ========  =========  ===============  ========  =====  ==========
 
+runs/signoff.csv holds the figures that sign-off's record check compares
+against. It is written by ``signoff run signoff/vdp.toml --record`` and was
+last written from r12 (size and slack only).
+
 2. Records
 ==========
 

@@ -65,6 +65,16 @@ macros, sdc, routing, mutants, power and ir. It failed the following.
                       A_DOUT pins (limit 64), fanout 16 at the roots of the operand register trees
    FAIL  antenna      11 nets, ratio up to 256.7 against 200
    FAIL  gatesim      every run, from random starts
+   ERROR drc          error run: klayout had not finished after 180 minutes (patience = 3
+                      triples every time-out); see .../drc/extra4.log
+   ERROR record       runs/signoff.csv has no row for vdp
+
+The run took 3 hours 13 minutes, most of it in DRC. Every deck that
+finished reported no violation (front end, back end, wells and four of the
+six extra rule decks). Two single-core decks in flat mode were stopped at
+the time-out: one of 179 extra rules and the latch-up rules LU.c and LU.c1.
+Density was not checked. The configuration now sets a patience of 8, and
+runs/signoff.csv was then recorded from r12.
 
 The flow's estimates had missed the setup failures. Timed with the same
 extraction as sign-off, the same database lists the failing endpoints by

@@ -5,6 +5,10 @@
 include = "signoff/vdp.limits.toml"
 design = "design.json"
 
+# The kit's latch-up rules run flat on one core and had not finished after
+# 180 minutes at the default patience of 3 (r11).
+patience = 8
+
 # The flow's build folder; another run is judged with -D flow=FOLDER
 [vars]
 flow = "build/flow"

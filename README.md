@@ -28,8 +28,9 @@ from the area measured after the clock tree and hold repair of run r10
 each a GDS from the committed scripts of its commit:
 
 - r11 (flow of commit b37c3ef with the two fixes named in its record) had
-  the whole `signoff run`, DRC included. Slow-corner setup missed by
-  1.175 ns on 471 endpoints.
+  the whole `signoff run` (3 hours 13 minutes, SIGNOFF FAIL). Slow-corner
+  setup missed by 1.175 ns on 471 endpoints, and two DRC decks were stopped
+  at the time-out.
 - r12 (flow of commit b9c3b27, the current scripts) repairs on heavier
   wires. Its sign-off run covered every group but DRC: setup misses
   by 0.771 ns on 82 endpoints, all in the forwarding loop, and hold,
@@ -67,7 +68,7 @@ each target against the measured figure, with the run that produced it.
 | Antennas | none | pass | sign-off r12 | met |
 | Static IR drop | 3% per rail | pass | sign-off r12 | met |
 | LVS | clean | pass (SRAMs as black boxes) | sign-off r12 | met |
-| DRC | clean | see below | sign-off r11 | open |
+| DRC | clean | every deck that finished is clean; two flat single-core decks (latch-up and one of extra rules) were stopped at the 180-minute time-out; density not checked | sign-off r11 | open |
 | Equivalence, crossings | pass | pass | sign-off r12 | met |
 
 ## Running
