@@ -31,16 +31,16 @@ each a GDS from the committed scripts of its commit:
   the whole `signoff run` (3 hours 13 minutes, SIGNOFF FAIL). Slow-corner
   setup missed by 1.175 ns on 471 endpoints, and two DRC decks were stopped
   at the time-out.
-- r12 (flow of commit b9c3b27, the current scripts) repairs on heavier
-  wires. Its sign-off run covered every group but DRC: setup misses
-  by 0.771 ns on 82 endpoints, all in the forwarding loop, and hold,
-  antennas, fanout and the SRAM pin limits pass.
+- r12 (flow of commit b9c3b27) repairs on heavier wires. Its sign-off run
+  covered every group but DRC: setup misses by 0.771 ns on 82 endpoints,
+  all in the forwarding loop, and hold, antennas, fanout and the SRAM pin
+  limits pass.
 
 After r12 the placement stage gained port buffers (`buffer_ports`); only its
 placement has been run (45.4%, -0.692 ns with the heavier wires, floorplan
 check, early sign-off and scan shift pass). `signoff/pending` lists every
-miss of r12 with its figure. The table gives
-each target against the measured figure, with the run that produced it.
+miss of r12, and r11's DRC, with its figure. The table gives each target
+against the measured figure, with the run that produced it.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
