@@ -85,3 +85,16 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_sad_cycles_per_candidate"
 max = 64
+
+# Outline fixed at RTL freeze: 1.6:1 at 46% utilization of the area measured
+# after the tree and hold repair, 2,064 um by 1,290 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 2662560.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61

@@ -18,6 +18,14 @@ synth = "$flow/1_synth.v"
 odb   = "$flow/9_final.odb"
 gds   = "$flow/vdp.gds"
 
+# Layout decks: the kit's main rules. Its extra rules (sg13g2_maximal) are
+# left out, as at a release of a block over 10,000 cells: two of their flat
+# single-core decks (latch-up LU.c and LU.c1, and one of 179 extra rules) had
+# not finished after 180 minutes on r11. signoff/drc_extra.toml runs them on
+# their own, with their times in runs/.
+[decks]
+extra_rules = false
+
 # Modes
 
 [[mode]]
