@@ -359,6 +359,11 @@ drive the SRAM enables, addresses and write data have no asynchronous clear.
 They are cleared at the first clock edge of a core reset, so that an access in
 progress completes cleanly and the SRAM contents are kept.
 
+The SRAMs have no reset and power up with unknown contents. A byte has no
+defined value until a store or a DMA write has set it, and a load or DMA read
+that takes an unwritten byte returns an undefined word. Programs must load
+only written words, and generated test programs do.
+
 5.3 Bank conflicts
 ------------------
 
