@@ -199,9 +199,13 @@ class Case:
                figure_every=None):
         if not program.allow_shadow:
             before = len(self.m.core.shadow_reads)
+        unknown = len(self.m.memory.unknown_loads)
         records = self.m.run(program.bundles, program.gaps)
         if not program.allow_shadow and len(self.m.core.shadow_reads) != before:
             raise AssertionError(f"{self.name}: shadow read {self.m.core.shadow_reads[before]}")
+        if len(self.m.memory.unknown_loads) != unknown:
+            raise AssertionError(f"{self.name}: load at {self.m.memory.unknown_loads[unknown]:#06x}"
+                                 " takes a word that nothing has written")
         conflicts = any(entry.conflict for entry, _, _ in records)
         if timed and conflicts and any(program.gaps):
             raise AssertionError(f"{self.name}: timed stream with gaps and freezes")
@@ -746,7 +750,7 @@ def two_writers(program, target=5, readers=(8, 9, 10, 11), hashes=(12, 13, 14, 1
 def case_forward():
     case = Case("forward", 14)
     rng = case.rng
-    case.prologue()
+    case.prologue(buffers=True)
 
     # Known values first, in a program of its own
     setup = Program()

@@ -310,6 +310,8 @@ class Scratchpad:
         # Bits that a store or a DMA write has set; the rest power up unknown
         self.written = [[0] * 256 for _ in range(6)]
         self.bank_map = 0
+        # Byte addresses of loads that took an unwritten bit
+        self.unknown_loads = []
 
     def core_buffer(self):
         return 5 if self.bank_map else 4
@@ -340,12 +342,20 @@ class Scratchpad:
     def load(self, address):
         address &= 0x1FFF
         if address & 0x1000:
-            return self.sram[self.core_buffer()][(address >> 2) & 0xFF]
-        value = 0
-        for k in range(4):
-            byte_address = (address + k) & 0xFFF
-            word = self.window_word(byte_address >> 2)
-            value |= ((word >> (8 * (byte_address & 3))) & 0xFF) << (8 * k)
+            row = (address >> 2) & 0xFF
+            value = self.sram[self.core_buffer()][row]
+            written = self.written[self.core_buffer()][row]
+        else:
+            value = 0
+            written = 0
+            for k in range(4):
+                byte_address = (address + k) & 0xFFF
+                index = (byte_address >> 2) & 0x3FF
+                shift = 8 * (byte_address & 3)
+                value |= ((self.window_word(index) >> shift) & 0xFF) << (8 * k)
+                written |= ((self.written[index & 3][index >> 2] >> shift) & 0xFF) << (8 * k)
+        if written != MASK32:
+            self.unknown_loads.append(address)
         return value
 
     def store(self, address, value):
