@@ -224,6 +224,8 @@ module vdp_core
   logic [3:0][31:0]         e3_result;
   logic [3:0][31:0]         e1_a;
   logic [3:0][31:0]         e1_b;
+  logic [3:0][31:0]         e1_unit_a;
+  logic [3:0][31:0]         e1_unit_b;
   logic [3:0][3:0]          e1_compare_bits;
 
   vdp_operand u_operand (
@@ -248,7 +250,9 @@ module vdp_core
     .e3_dst      (e3_dst),
     .e3_result   (e3_result),
     .operand_a   (e1_a),
-    .operand_b   (e1_b)
+    .operand_b   (e1_b),
+    .unit_a      (e1_unit_a),
+    .unit_b      (e1_unit_b)
   );
 
   // ---------------------------------------------------------------------------
@@ -337,8 +341,8 @@ module vdp_core
       .e1_valid    (e1_unit[s]),
       .e1_op       (e1_op[s]),
       .e1_fmt      (e1_fmt[s]),
-      .e1_a        (e1_a[s]),
-      .e1_b        (e1_b[s]),
+      .e1_a        (e1_unit_a[s]),
+      .e1_b        (e1_unit_b[s]),
       .e1_imm      (e1_imm[s]),
       .e3_result   (mac_result[s])
     );
@@ -355,8 +359,8 @@ module vdp_core
       .advance     (advance),
       .e1_valid    (e1_unit[s]),
       .e1_control  (e1_shift_control[s]),
-      .e1_a        (e1_a[s]),
-      .e1_b        (e1_b[s]),
+      .e1_a        (e1_unit_a[s]),
+      .e1_b        (e1_unit_b[s]),
       .e1_imm      (e1_imm[s]),
       .e2_result   (shift_result[s-2])
     );
@@ -364,9 +368,9 @@ module vdp_core
     // A frozen E1 issues no request
     assign e1_mem_valid[s-2]  = advance & e1_memory[s];
     assign e1_mem_write[s-2]  = e1_store[s];
-    assign e1_mem_base[s-2]   = e1_a[s];
+    assign e1_mem_base[s-2]   = e1_unit_a[s];
     assign e1_mem_offset[s-2] = e1_imm[s];
-    assign e1_mem_wdata[s-2]  = e1_b[s];
+    assign e1_mem_wdata[s-2]  = e1_unit_b[s];
   end
 
   // ---------------------------------------------------------------------------

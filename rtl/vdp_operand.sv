@@ -26,7 +26,9 @@ module vdp_operand
   input  logic [3:0][REG_BITS-1:0] e3_dst,
   input  logic [3:0][31:0]         e3_result,
   output logic [3:0][31:0]         operand_a,
-  output logic [3:0][31:0]         operand_b
+  output logic [3:0][31:0]         operand_b,
+  output logic [3:0][31:0]         unit_a,
+  output logic [3:0][31:0]         unit_b
 );
 
   function automatic logic [3:0] highest(input logic [3:0] hit);
@@ -140,6 +142,22 @@ module vdp_operand
       .enable      (advance & load[s]),
       .d           ({next_operand[2*s+1], next_operand[2*s]}),
       .q           ({operand_b[s], operand_a[s]})
+    );
+  end
+
+  // The multiply, SAD, shift and memory units read a second copy, so that
+  // the ALU's copy drives the ALU alone and stays beside the forwarding muxes.
+  for (genvar s = 0; s < 4; s++) begin : g_unit_register
+    vdp_stage_register #(
+      .WIDTH     (64),
+      .DUPLICATE (1'b1)
+    ) u_register (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .enable      (advance & load[s]),
+      .d           ({next_operand[2*s+1], next_operand[2*s]}),
+      .q           ({unit_b[s], unit_a[s]})
     );
   end
 

@@ -3,7 +3,8 @@
 // =============================================================================
 
 module vdp_stage_register #(
-  parameter int WIDTH = 1
+  parameter int WIDTH     = 1,
+  parameter bit DUPLICATE = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -22,11 +23,24 @@ module vdp_stage_register #(
     .gated_clk   (gated_clk)
   );
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      q <= '0;
-    end else begin
-      q <= d;
+  // A duplicate carries the same state as another register group, and keep
+  // stops synthesis from merging the two.
+  if (DUPLICATE) begin : g_duplicate
+    (* keep *)
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        q <= '0;
+      end else begin
+        q <= d;
+      end
+    end
+  end else begin : g_single
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        q <= '0;
+      end else begin
+        q <= d;
+      end
     end
   end
 
