@@ -70,7 +70,7 @@ estimate_parasitics -placement
 
 repair_design -slew_margin 20 -cap_margin 20
 # No rebuffering move, as at placement
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
 global_connect
 
 set_placement_padding -global -left 1 -right 1

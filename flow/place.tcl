@@ -9,7 +9,9 @@ load_stage 4_pdn
 # Global placement
 # -----------------------------------------------------------------------------
 
+source flow/cluster.tcl
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+remove_cluster
 
 # -----------------------------------------------------------------------------
 # Scan chains
@@ -45,11 +47,11 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
 # Setup is repaired here already, so that the placed database shows what the
-# netlist can reach before the tree is built. The 0.2 ns margin and the 20%
-# slew and capacitance margins cover what the heavier wires of setup.tcl
-# still miss against extraction; the SRAM pins broke their slew and
-# capacitance limits at sign-off without them (r11).
-repair_timing -setup -setup_margin 0.2 -sequence "unbuffer,sizeup,swap,buffer,clone,split" -max_buffer_percent 2
+# netlist can reach before the tree is built. The 0.1 ns margin covers the
+# loop's loss from placement to sign-off on r12 (0.08 ns), and the 20% slew
+# and capacitance margins the SRAM pins, which broke their limits at
+# sign-off without them (r11).
+repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer,clone,split" -max_buffer_percent 2
 
 # The rebuffering move strings single-fanout buf_1 cells into chains of 20 to
 # 45 on a side input, which then sit on the critical path. Every chain link
@@ -74,7 +76,31 @@ puts "rebuffer chain links removed: [llength $chain_links]"
 if {[llength $chain_links] > 0} {
     remove_buffers {*}$chain_links
 }
-repair_timing -setup -setup_margin 0.2 -sequence "unbuffer,sizeup,swap,clone,split"
+repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,clone,split"
+
+# -----------------------------------------------------------------------------
+# Register file write enables
+# -----------------------------------------------------------------------------
+
+# Each entry's clock gate enable comes from a single nand2 to nand4 of the
+# write decode, which the placer leaves up to a few hundred microns from the
+# gate. On r12 five of them reached 2.6 ns of slew at sign-off (limit 2.507)
+# while the estimate read about half of that, and nand3 and nand4 have no
+# stronger size. A buf_4 beside each driver takes the long wire.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set enable_pins [get_pins u_core.u_regfile.g_entry*.u_entry.u_gate.u_gate/GATE]
+if {[llength $enable_pins] != 16} {
+    error "found [llength $enable_pins] register file clock gate enables, not 16"
+}
+foreach pin $enable_pins {
+    set net    [get_nets -of_objects $pin]
+    set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name regfile_enable -net_name regfile_enable_net
+}
 global_connect
 
 set_placement_padding -global -left 1 -right 1

@@ -49,11 +49,10 @@ proc read_constraints {{mode func}} {
 
 # Extraction at the slow corner (max RC) read 1.18 times the placement
 # estimate's wire capacitance over 2,417 nets of the routed r11 block, and
-# up to 1.5 times on the long nets between the memory channel, the bundle
-# registers and the operand registers, where sign-off then missed setup by
-# 1.18 ns. Repair therefore sees signal wires 25% heavier than the platform's
-# correlation (setRC.tcl), whose values are repeated here.
-set wire_scale 1.25
+# 1.20 times on the nets over 50 fF, which carry the long paths. Repair
+# therefore sees signal wires 20% heavier than the platform's correlation
+# (setRC.tcl), whose values are repeated here.
+set wire_scale 1.20
 proc scale_wire_rc {} {
     set scale $::wire_scale
     set_wire_rc -signal -resistance [expr {2.07259e-03 * $scale}] -capacitance [expr {1.73072e-04 * $scale}]

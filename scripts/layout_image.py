@@ -39,14 +39,15 @@ def read_def(path, sizes):
     die = [float(value) / units for value in corners]
     components = re.search(r"^COMPONENTS .*?^END COMPONENTS", text, re.M | re.S).group(0)
     for statement in components.split(";"):
-        placed = re.search(r"- \S+ (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", statement, re.S)
-        if placed and placed.group(1) in sizes:
-            master = placed.group(1)
-            x, y = float(placed.group(2)) / units, float(placed.group(3)) / units
+        placed = re.search(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", statement, re.S)
+        if placed and placed.group(2) in sizes:
+            name = placed.group(1).replace("\\", "")
+            master = placed.group(2)
+            x, y = float(placed.group(3)) / units, float(placed.group(4)) / units
             width, height = sizes[master]
-            if placed.group(4) in ("E", "W", "FE", "FW"):
+            if placed.group(5) in ("E", "W", "FE", "FW"):
                 width, height = height, width
-            cells.append((master, x, y, width, height))
+            cells.append((master, x, y, width, height, name))
     pin_section = re.search(r"^PINS .*?^END PINS", text, re.M | re.S).group(0)
     for statement in pin_section.split(";"):
         placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
@@ -69,10 +70,35 @@ def write_png(path, width, height, pixels):
         handle.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
 
 
+# Marked groups: register file, ALUs, forwarding muxes, operand registers
+MARK_COLORS = {"regfile": (46, 125, 50), "alu": (239, 108, 0), "mux": (106, 27, 154), "operand": (198, 40, 40)}
+
+
+def read_marks(path):
+    marks = {}
+    for line in open(path):
+        fields = line.split()
+        if len(fields) != 2:
+            sys.exit(f"layout_image: unreadable line in {path}: {line.rstrip()}")
+        group = fields[0].rstrip("0123456789")
+        if group not in MARK_COLORS:
+            sys.exit(f"layout_image: unknown group {fields[0]} in {path}")
+        marks[fields[1]] = MARK_COLORS[group]
+    return marks
+
+
 def main():
-    def_path, image_path = sys.argv[1], sys.argv[2]
-    sizes = read_sizes(sys.argv[3:])
+    arguments = sys.argv[1:]
+    marks = {}
+    if arguments[:1] == ["--mark"]:
+        marks = read_marks(arguments[1])
+        arguments = arguments[2:]
+    def_path, image_path = arguments[0], arguments[1]
+    sizes = read_sizes(arguments[2:])
     die, cells, pins = read_def(def_path, sizes)
+    found = sum(1 for cell in cells if cell[5] in marks)
+    if marks and found != len(marks):
+        sys.exit(f"layout_image: {len(marks) - found} of {len(marks)} marked cells are not in {def_path}")
     width = int((die[2] - die[0]) / SCALE_UM) + 1
     height = int((die[3] - die[1]) / SCALE_UM) + 1
 
@@ -80,9 +106,16 @@ def main():
     occupancy = [0.0] * (width * height)
     macro = [False] * (width * height)
     pixel_area = SCALE_UM * SCALE_UM
-    for master, x, y, cell_width, cell_height in cells:
+    marked = {}
+    for master, x, y, cell_width, cell_height, name in cells:
         is_macro = master.startswith("RM_IHPSG13")
         if master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap"):
+            continue
+        if name in marks:
+            column = int((x + cell_width / 2 - die[0]) / SCALE_UM)
+            row = int((y + cell_height / 2 - die[1]) / SCALE_UM)
+            if 0 <= column < width and 0 <= row < height:
+                marked[(height - 1 - row) * width + column] = marks[name]
             continue
         left = int((x - die[0]) / SCALE_UM)
         right = int((x + cell_width - die[0]) / SCALE_UM)
@@ -104,6 +137,8 @@ def main():
         else:
             level = min(1.0, occupancy[index])
             color = (int(255 - 181 * level), int(255 - 128 * level), int(255 - 74 * level))
+        pixels[index * 3:index * 3 + 3] = bytes(color)
+    for index, color in marked.items():
         pixels[index * 3:index * 3 + 3] = bytes(color)
 
     # Die frame and signal pins
