@@ -2,7 +2,7 @@
 # cluster.tcl : Placement region of the forwarding loop
 # =============================================================================
 
-# The register file, the forwarding muxes, the ALUs and the ALU copy of the
+# The register file, the forwarding muxes, the ALUs and both copies of the
 # operand registers are found by tracing back from the operand register
 # inputs, since the flat netlist keeps no module names on its gates. They
 # are placed inside one region in the middle of the logic, sized from their
@@ -15,11 +15,15 @@ set cluster_aspect  1.25
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Members
+# Members. The units' copy of the operand registers joins too: its inputs
+# close the loop as the ALU copy's do, and only its outputs leave the
+# cluster. Left outside, it took the worst loop endpoints at placement (r14).
 set operand_cells [get_cells -quiet u_core.u_operand.g_register\[*\].u_register.q\[*\]*]
+set unit_cells    [get_cells -quiet u_core.u_operand.g_unit_register\[*\].u_register.q\[*\]*]
 set entry_cells   [get_cells -quiet u_core.u_regfile.g_entry\[*\].u_entry.value\[*\]*]
-if {[llength $operand_cells] != 256 || [llength $entry_cells] == 0} {
-    error "cluster: [llength $operand_cells] operand and [llength $entry_cells] register file flops found"
+if {[llength $operand_cells] != 256 || [llength $unit_cells] != 256 || [llength $entry_cells] == 0} {
+    error "cluster: [llength $operand_cells] operand, [llength $unit_cells] unit operand and\
+           [llength $entry_cells] register file flops found"
 }
 set operand_inputs [get_pins -of_objects $operand_cells -filter "lib_pin_name == D"]
 
@@ -31,7 +35,7 @@ foreach cell [get_fanin -to $operand_inputs -flat -only_cells] {
         dict set members [sta::sta_to_db_inst $cell] 1
     }
 }
-foreach cell [concat $operand_cells $entry_cells] {
+foreach cell [concat $operand_cells $unit_cells $entry_cells] {
     dict set members [sta::sta_to_db_inst $cell] 1
 }
 

@@ -5,7 +5,7 @@
 source flow/setup.tcl
 load_stage 8_route 1
 
-# Fill cells leave room for repair buffers. They are taken out before the
+# Fill cells leave room for resized cells. They are taken out before the
 # parasitics are read, since removing them later leaves the estimator in an
 # inconsistent state (EST-0104).
 remove_fillers
@@ -56,17 +56,12 @@ set before [net_signatures]
 # Repair
 # -----------------------------------------------------------------------------
 
+# Only sizing and pin swapping, which add no net. Buffering inside
+# incremental routing stopped with RSZ-0074 on the routed r11 block and with
+# GRT-0229 at global route, and hold passed at sign-off without a change
+# (r12), so no hold repair runs here.
 global_route -start_incremental
-
-# Routing moved the SRAM clock pins about 0.3 ns behind the operand
-# registers that drive their data inputs, whose hold time is 0.87 ns at the
-# slow corner, so about 300 endpoints missed hold after detailed routing
-# (r11) while setup kept 0.87 ns. Hold is repaired here with extracted
-# parasitics, and setup only where it fails. The unbuffering move is left
-# out: at global route, repair_timing inside incremental routing stopped
-# with GRT-0229, and removed buffers are the one move that deletes nets.
-repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap,buffer" -max_buffer_percent 1
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
+repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap" -verbose
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -84,18 +79,25 @@ dict for {name pins} $after {
     incr changed
 }
 puts "eco: $changed nets to route again"
-
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 
-repair_antennas -iterations 3 -ratio_margin 30
+# Rerouted nets can break the antenna rule again, so the rounds of the
+# detailed routing stage follow.
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    remove_fillers
+    repair_antennas -iterations 1 -ratio_margin 10
+    filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+    global_connect
+    detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 check_antennas -report_file $build/reports/eco_antenna.rpt
 
 # -----------------------------------------------------------------------------
