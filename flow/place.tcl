@@ -10,7 +10,18 @@ load_stage 4_pdn
 # -----------------------------------------------------------------------------
 
 source flow/cluster.tcl
+
+# Timing-driven placement runs repair_design inside, and its rebuffering
+# stopped with RSZ-2008 (wire step options empty) on the output net of this
+# flop (r15). The net is left untouched there and repaired after placement.
+set held_net [get_nets -of_objects [get_pins -of_objects [get_cells u_scratchpad.e3_sram5\[1\]*] \
+                  -filter "direction == output"]]
+if {[llength $held_net] != 1} {
+    error "found [llength $held_net] nets for u_scratchpad.e3_sram5\[1\]"
+}
+set_dont_touch $held_net
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+unset_dont_touch $held_net
 remove_cluster
 
 # -----------------------------------------------------------------------------
