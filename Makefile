@@ -20,18 +20,20 @@ export FLOW_BUILD THREADS PYTHON RTL_DIR
 
 RTL        := $(wildcard $(RTL_DIR)/*.sv)
 SETUP      := flow/setup.tcl flow/report.tcl constraints/func.sdc
+STAMPS     := $(FLOW_BUILD)/stamps
 
 # Runs one stage script and keeps its log.
 define stage
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
+	@$(record_stamp)
 endef
 
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan scan pdn place cts groute route eco gds ci-flow check-flow clean-flow \
         bench xcheck early ci cases picture picture-routed scan-shift tree-report regfile-paths utilization \
-        final-scan-shift signoff
+        final-scan-shift signoff adopt-stamps FORCE
 
 synth:     $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -50,7 +52,7 @@ gds:       $(FLOW_BUILD)/vdp.gds
 
 # ORFS keeps its own timestamps, so its synthesis outputs are cleared first
 # to follow changes in the settings as well as in the sources.
-$(FLOW_BUILD)/1_synth.v: $(RTL) flow/config.mk constraints/func.sdc
+$(FLOW_BUILD)/1_synth.v: $(STAMPS)/1_synth.v.hash
 	@mkdir -p $(LOGS)
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ORFS_WORK)) \
 	    RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$(THREADS) clean_synth
@@ -59,45 +61,63 @@ $(FLOW_BUILD)/1_synth.v: $(RTL) flow/config.mk constraints/func.sdc
 	cp $(ORFS_OUT)/1_2_yosys.v $@
 	@mkdir -p $(FLOW_BUILD)/reports
 	cp $(ORFS_WORK)/reports/ihp-sg13g2/vdp/base/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
+	@$(record_stamp)
+$(STAMPS)/1_synth.v.hash: private reads := $(RTL) flow/config.mk constraints/func.sdc
+$(STAMPS)/1_synth.v.hash: private tool_reads := Makefile platforms/ihp-sg13g2/config.mk \
+    platforms/ihp-sg13g2/cells_clkgate.v platforms/ihp-sg13g2/cells_latch.v \
+    $(addprefix scripts/,variables.mk variables.yaml util.tcl synth.sh synth.tcl synth_preamble.tcl \
+        synth_canonicalize.tcl synth_stdcells.tcl synth_wrap_operators.tcl synth_wrap_operators-booth.v \
+        abc_speed.script abc_speed_gia_only.script abc_area.script abc_retime.script)
 
 # -----------------------------------------------------------------------------
 # Physical stages
 # -----------------------------------------------------------------------------
 
-$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl flow/pins.py $(RTL_DIR)/vdp.sv $(SETUP)
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(STAMPS)/2_floorplan.odb.hash
 	$(call stage,floorplan)
+$(STAMPS)/2_floorplan.odb.hash: private reads := flow/floorplan.tcl flow/pins.py $(RTL_DIR)/vdp.sv $(SETUP)
 
-$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/2_floorplan.odb flow/scan_replace.tcl $(SETUP)
+$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/2_floorplan.odb $(STAMPS)/3_scan.odb.hash
 	$(call stage,scan_replace)
+$(STAMPS)/3_scan.odb.hash: private reads := flow/scan_replace.tcl $(SETUP)
 
-$(FLOW_BUILD)/4_pdn.odb: $(FLOW_BUILD)/3_scan.odb flow/pdn.tcl $(SETUP)
+$(FLOW_BUILD)/4_pdn.odb: $(FLOW_BUILD)/3_scan.odb $(STAMPS)/4_pdn.odb.hash
 	$(call stage,pdn)
+$(STAMPS)/4_pdn.odb.hash: private reads := flow/pdn.tcl $(SETUP)
 
-$(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(SETUP)
+$(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_pdn.odb $(STAMPS)/5_place.odb.hash
 	$(call stage,place)
+$(STAMPS)/5_place.odb.hash: private reads := flow/place.tcl flow/scan_stitch.tcl $(SETUP)
 
-$(FLOW_BUILD)/6_tree.odb: $(FLOW_BUILD)/5_place.odb flow/cts.tcl $(SETUP)
+$(FLOW_BUILD)/6_tree.odb: $(FLOW_BUILD)/5_place.odb $(STAMPS)/6_tree.odb.hash
 	$(call stage,cts)
+$(STAMPS)/6_tree.odb.hash: private reads := flow/cts.tcl $(SETUP)
 
-$(FLOW_BUILD)/6_hold.odb: $(FLOW_BUILD)/6_tree.odb flow/hold.tcl $(SETUP)
+$(FLOW_BUILD)/6_hold.odb: $(FLOW_BUILD)/6_tree.odb $(STAMPS)/6_hold.odb.hash
 	$(call stage,hold)
+$(STAMPS)/6_hold.odb.hash: private reads := flow/hold.tcl $(SETUP)
 
-$(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/6_hold.odb flow/hold_shift.tcl constraints/shift.sdc $(SETUP)
+$(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/6_hold.odb $(STAMPS)/6_cts.odb.hash
 	$(call stage,hold_shift)
+$(STAMPS)/6_cts.odb.hash: private reads := flow/hold_shift.tcl constraints/shift.sdc $(SETUP)
 
-$(FLOW_BUILD)/7_groute.odb: $(FLOW_BUILD)/6_cts.odb flow/global_route.tcl $(SETUP)
+$(FLOW_BUILD)/7_groute.odb: $(FLOW_BUILD)/6_cts.odb $(STAMPS)/7_groute.odb.hash
 	$(call stage,global_route)
+$(STAMPS)/7_groute.odb.hash: private reads := flow/global_route.tcl $(SETUP)
 
-$(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/7_groute.odb flow/detail_route.tcl $(SETUP)
+$(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/7_groute.odb $(STAMPS)/8_route.odb.hash
 	$(call stage,detail_route)
+$(STAMPS)/8_route.odb.hash: private reads := flow/detail_route.tcl $(SETUP)
 
 # The timing ECO on the routed database is not yet part of the main line:
 # its repair inside incremental routing has not finished in a trial (r11).
-$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_route.odb flow/eco.tcl $(SETUP)
+$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_route.odb $(STAMPS)/8_eco.odb.hash
 	$(call stage,eco)
+$(STAMPS)/8_eco.odb.hash: private reads := flow/eco.tcl $(SETUP)
 
-$(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_route.odb flow/finish.tcl $(SETUP)
+$(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_route.odb $(STAMPS)/9_final.odb.hash
 	$(call stage,finish)
+$(STAMPS)/9_final.odb.hash: private reads := flow/finish.tcl $(SETUP)
 
 # klayout finds the LEFs relative to the DEF's folder, so the technology file
 # is written there.
@@ -105,7 +125,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # The kit's SRAM GDS itself holds four empty edge and corner cells.
 SRAM_EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_16x2_(EDGE_TB|CORNER|LE_con_corner|LE_con_edge_lr)$$
-$(FLOW_BUILD)/vdp.gds: $(FLOW_BUILD)/9_final.odb
+$(FLOW_BUILD)/vdp.gds: $(FLOW_BUILD)/9_final.odb $(STAMPS)/vdp.gds.hash
 	cp $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOW_BUILD)/klayout_tech.lef
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	    --output $(FLOW_BUILD)/klayout.lyt --reference-dir $(FLOW_BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map \
@@ -115,6 +135,9 @@ $(FLOW_BUILD)/vdp.gds: $(FLOW_BUILD)/9_final.odb
 	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds" \
 	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
+	@$(record_stamp)
+$(STAMPS)/vdp.gds.hash: private tool_reads := util/def2stream.py util/generate_klayout_tech.py \
+    platforms/ihp-sg13g2/sg13g2.lyt platforms/ihp-sg13g2/sg13g2.map
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -186,14 +209,19 @@ views: $(VIEWS)/vdp.lef $(VIEWS)/vdp.v $(VIEWS)/vdp.sdc $(VIEW_CORNERS:%=$(VIEWS
 
 $(addprefix views-,$(VIEW_CORNERS)): views-%: $(VIEWS)/vdp_%.lib
 
-$(VIEWS)/vdp_%.spef $(VIEWS)/vdp_%.lib &: $(FINAL_DB) flow/views.tcl constraints/func.sdc
+$(VIEWS)/vdp_%.spef $(VIEWS)/vdp_%.lib &: $(FINAL_DB) $(STAMPS)/views/vdp_%.lib.hash
 	@mkdir -p $(LOGS)
 	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+	@$(record_stamp)
 
 $(VIEWS)/vdp.lef $(VIEWS)/vdp.v $(VIEWS)/vdp.sdc &: $(FINAL_DB) $(VIEWS)/vdp_slow.spef $(VIEWS)/vdp_fast.spef \
-        flow/views.tcl constraints/func.sdc
+        $(STAMPS)/views/vdp.lef.hash
 	@mkdir -p $(LOGS)
 	VIEW_CORNER= $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views.log
+	@$(record_stamp)
+
+$(STAMPS)/views/%.hash: private reads := flow/views.tcl constraints/func.sdc
+$(STAMPS)/views/%.hash: private settings = THREADS=$(THREADS) VIEW_PARASITICS=$(or $(VIEW_PARASITICS),extract)
 
 # -----------------------------------------------------------------------------
 # Own sign-off scripts on the routed block
@@ -238,3 +266,81 @@ signoff: $(FLOW_BUILD)/vdp.gds views
 	    $(MAKE) $$target || { echo "signoff: make $$target failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A fresh checkout dates every script after a restored build folder, so the
+# stages follow content instead of dates. Each stage depends on its input and
+# on a stamp that lists the checksums of the files it reads, the settings that
+# change its result and its input's stamp. flow/stamp.sh rewrites the stamp
+# only when that list changes, and the leading + runs it under make -n and -q
+# too, so that they still tell which stages would run.
+#
+# A stage keeps the list it was built from (.built). A stamp that returns to
+# that list, after make -n at another THREADS or an edit undone, is dated like
+# the stage's input so that the stage is not redone.
+$(STAMPS)/%.hash: FORCE
+	+@flow/stamp.sh $(FLOW_BUILD) $* "$(patsubst $(STAMPS)/%.hash,%,$(filter %.hash,$^))" \
+	    "$(sort $(reads))" "$(tool_reads)" "$(settings)"
+
+# Record of the list a stage was built from
+record_stamp = cp $(filter $(STAMPS)/%.hash,$^) $(patsubst %.hash,%.built,$(filter $(STAMPS)/%.hash,$^))
+
+# Placements differ between thread counts, so a stage built at one THREADS is
+# redone at another.
+$(STAMPS)/%.odb.hash: private settings = THREADS=$(THREADS)
+
+# Stamped output                  Input stage
+STAGE_CHAIN := 1_synth.v: \
+               2_floorplan.odb:1_synth.v \
+               3_scan.odb:2_floorplan.odb \
+               4_pdn.odb:3_scan.odb \
+               5_place.odb:4_pdn.odb \
+               6_tree.odb:5_place.odb \
+               6_hold.odb:6_tree.odb \
+               6_cts.odb:6_hold.odb \
+               7_groute.odb:6_cts.odb \
+               8_route.odb:7_groute.odb \
+               8_eco.odb:8_route.odb \
+               9_final.odb:8_route.odb \
+               vdp.gds:9_final.odb \
+               $(VIEW_CORNERS:%=views/vdp_%.lib:9_final.odb) \
+               views/vdp.lef:9_final.odb
+
+$(foreach link,$(filter-out %:,$(STAGE_CHAIN)),$(eval \
+    $(STAMPS)/$(firstword $(subst :, ,$(link))).hash: $(STAMPS)/$(lastword $(subst :, ,$(link))).hash))
+
+# Stamps for a build made without them, recorded as the lists its outputs
+# were built from and dated like their inputs, so that nothing is redone.
+# Only a build of this checkout's flow, at the THREADS given, may be adopted.
+# An output whose input stage is missing or newer stops the adoption.
+ADOPTED_STAMPS := $(foreach link,$(STAGE_CHAIN),$(STAMPS)/$(firstword $(subst :, ,$(link))).hash)
+
+ifneq ($(filter adopt-stamps,$(MAKECMDGOALS)),)
+ifeq ($(origin THREADS),file)
+$(error adopt-stamps: give THREADS, the count the build was made with)
+endif
+endif
+
+adopt-stamps: $(ADOPTED_STAMPS)
+	@status=0; adopted=""; \
+	for link in $(STAGE_CHAIN); do \
+	    output=$${link%%:*}; input=$${link#*:}; \
+	    [ -e $(FLOW_BUILD)/$$output ] || continue; \
+	    if [ -n "$$input" ] && [ ! -e $(FLOW_BUILD)/$$input ]; then \
+	        echo "adopt-stamps: $$output is present but its input $$input is missing"; status=1; \
+	    elif [ -n "$$input" ] && [ $(FLOW_BUILD)/$$input -nt $(FLOW_BUILD)/$$output ]; then \
+	        echo "adopt-stamps: $$input is newer than $$output"; status=1; \
+	    else \
+	        adopted="$$adopted $$link"; fi; \
+	done; \
+	[ -n "$$adopted" ] || { echo "adopt-stamps: no stage output in $(FLOW_BUILD)"; status=1; }; \
+	[ $$status -eq 0 ] || { echo "adopt-stamps: nothing adopted"; exit 1; }; \
+	for link in $$adopted; do \
+	    output=$${link%%:*}; input=$${link#*:}; \
+	    cp $(STAMPS)/$$output.hash $(STAMPS)/$$output.built; \
+	    touch -r $(FLOW_BUILD)/$${input:-$$output} $(STAMPS)/$$output.hash; \
+	    echo "adopt-stamps: $$output at THREADS=$(THREADS)"; \
+	done
