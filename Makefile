@@ -33,7 +33,7 @@ endef
 
 .PHONY: synth floorplan scan pdn place cts groute route eco gds ci-flow check-flow clean-flow \
         bench xcheck early ci cases picture picture-routed scan-shift tree-report regfile-paths utilization \
-        final-scan-shift signoff adopt-stamps FORCE
+        final-scan-shift signoff adopt-stamps check-stamps FORCE
 
 synth:     $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -176,7 +176,10 @@ early: $(FLOW_BUILD)/5_place.odb
 cases:
 	$(PYTHON) model/generate_cases.py
 
-ci: bench xcheck ci-flow early
+check-stamps:
+	bash tests/make/run_stamps.sh
+
+ci: check-stamps bench xcheck ci-flow early scan-shift
 
 # Placement picture for the README
 picture: $(FLOW_BUILD)/5_place.odb
