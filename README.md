@@ -73,7 +73,9 @@ against the measured figure, with the run that produced it.
 
 ## Running
 
-The test command is `make ci` (what `.ci/run` calls). It runs the bench with
+The test command is `make ci`, whose targets `.ci/run` runs in two lanes side
+by side (the flow at 8 threads, the bench at 4 jobs), each with a log in
+`build/ci/`. It runs the stage stamp check on a stand-in flow, the bench with
 coverage and mutants, the four-state check, synthesis through placement with
 the floorplan and scan check, the early sign-off on the placed database and
 the scan shift simulation. It takes about 30 minutes with 8 threads, the
