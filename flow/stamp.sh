@@ -16,6 +16,10 @@ stamp=$build/stamps/$name.hash
 record=$build/stamps/$name.built
 mkdir -p "$(dirname "$stamp")"
 
+# A file of its own, so that two makes on one build folder do not collide
+new=$(mktemp "$stamp.XXXXXX")
+trap 'rm -f "$new"' EXIT
+
 # Checksums and settings
 {
     for input in $inputs; do
@@ -30,17 +34,17 @@ mkdir -p "$(dirname "$stamp")"
     for setting in $settings; do
         echo "$setting"
     done
-} > "$stamp.new"
+} > "$new"
 
-if cmp -s "$stamp.new" "$stamp"; then
-    rm "$stamp.new"
+if cmp -s "$new" "$stamp"; then
+    rm "$new"
     exit 0
 fi
 
 # Back to the list the stage was built from: dated like its input, so that
 # make does not redo the stage.
-if cmp -s "$stamp.new" "$record"; then
-    mv "$stamp.new" "$stamp"
+if cmp -s "$new" "$record"; then
+    mv "$new" "$stamp"
     set -- $inputs
     reference=$build/${1:-$name}
     if [ -e "$reference" ]; then
@@ -58,9 +62,9 @@ else
     previous=""
 fi
 if [ -n "$previous" ]; then
-    changes=$( (diff "$previous" "$stamp.new" || true) | sed -n 's/^> \([0-9a-f]\{64\}  \)\{0,1\}//p' | xargs)
+    changes=$( (diff "$previous" "$new" || true) | sed -n 's/^> \([0-9a-f]\{64\}  \)\{0,1\}//p' | xargs)
     echo "stamp $name: ${changes:-files dropped}"
 else
     echo "stamp $name: new"
 fi
-mv "$stamp.new" "$stamp"
+mv "$new" "$stamp"
