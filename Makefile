@@ -22,7 +22,7 @@ RTL        := $(wildcard $(RTL_DIR)/*.sv)
 SETUP      := flow/setup.tcl flow/report.tcl constraints/func.sdc
 STAMPS     := $(FLOW_BUILD)/stamps
 
-# Runs one stage script and keeps its log.
+# Runs one stage script, keeps its log and records its stamp.
 define stage
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log

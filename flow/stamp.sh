@@ -2,7 +2,6 @@
 # =============================================================================
 # stamp.sh : Content stamp of one flow stage
 # =============================================================================
-# stamp.sh BUILD NAME "INPUT STAGES" "FILES" "FLOW_HOME FILES" "SETTINGS"
 set -euo pipefail
 
 build=$1
