@@ -23,6 +23,7 @@ if {$report eq ""} {
 }
 
 # A crash must not leave an older report standing
+file mkdir [file dirname $report]
 set out [open $report w]
 puts $out "FAIL: hold_buffers.tcl did not finish"
 close $out
