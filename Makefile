@@ -33,7 +33,7 @@ endef
 
 .PHONY: synth floorplan scan pdn place cts groute route eco gds ci-flow check-flow clean-flow \
         bench xcheck early ci cases picture picture-routed scan-shift tree-report regfile-paths utilization \
-        final-scan-shift signoff adopt-stamps check-stamps FORCE
+        final-scan-shift signoff adopt-stamps check-stamps bench-random hold-buffers loop-report picture-loop FORCE
 
 synth:     $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -109,13 +109,11 @@ $(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/7_groute.odb $(STAMPS)/8_route.odb.hash
 	$(call stage,detail_route)
 $(STAMPS)/8_route.odb.hash: private reads := flow/detail_route.tcl $(SETUP)
 
-# The timing ECO on the routed database is not yet part of the main line:
-# its repair inside incremental routing has not finished in a trial (r11).
 $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_route.odb $(STAMPS)/8_eco.odb.hash
 	$(call stage,eco)
 $(STAMPS)/8_eco.odb.hash: private reads := flow/eco.tcl $(SETUP)
 
-$(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_route.odb $(STAMPS)/9_final.odb.hash
+$(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_eco.odb $(STAMPS)/9_final.odb.hash
 	$(call stage,finish)
 $(STAMPS)/9_final.odb.hash: private reads := flow/finish.tcl $(SETUP)
 
@@ -170,6 +168,10 @@ bench:
 xcheck:
 	$(PYTHON) tests/xcheck/run_xcheck.py --out build/xcheck
 
+# The RTL bench from random initial values, two seeds for every case
+bench-random:
+	$(PYTHON) tests/random_init/run_random_init.py --out build/random_init
+
 early: $(FLOW_BUILD)/5_place.odb
 	signoff run signoff/vdp.toml --early $(FLOW_BUILD)/5_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
@@ -179,7 +181,7 @@ cases:
 check-stamps:
 	bash tests/make/run_stamps.sh
 
-ci: check-stamps bench xcheck ci-flow early scan-shift
+ci: check-stamps bench xcheck bench-random ci-flow early scan-shift
 
 # Placement picture for the README
 picture: $(FLOW_BUILD)/5_place.odb
@@ -257,6 +259,24 @@ utilization: $(FLOW_BUILD)/5_place.odb $(FINAL_DB)
 	UTIL_DB=$(FINAL_DB) UTIL_OUT=$(FLOW_BUILD)/reports/utilization_final.txt UTIL_MAX_PCT=48 \
 	    $(OPENROAD) scripts/utilization.tcl > $(LOGS)/utilization_final.log
 
+# Hold buffers at the fast corner, where hold binds. None may sit on the
+# register file read or forwarding paths.
+hold-buffers: $(FINAL_DB) $(VIEWS)/vdp_fast.spef
+	@mkdir -p $(LOGS)
+	HOLD_DB=$(FINAL_DB) HOLD_CORNER=fast HOLD_SPEF=$(VIEWS)/vdp_fast.spef HOLD_OUT=$(FLOW_BUILD)/reports/hold_buffers.txt \
+	    $(OPENROAD) scripts/hold_buffers.tcl > $(LOGS)/hold_buffers.log
+
+# The forwarding loop's worst paths stage by stage at the slow corner, the
+# spread of its cells, and a placement picture with them marked
+loop-report: $(FINAL_DB) $(VIEWS)/vdp_slow.spef
+	@mkdir -p $(LOGS)
+	LOOP_DB=$(FINAL_DB) LOOP_CORNER=slow LOOP_SPEF=$(VIEWS)/vdp_slow.spef LOOP_OUT=$(FLOW_BUILD)/reports/loop_slow.txt \
+	    LOOP_CELLS=$(FLOW_BUILD)/reports/loop_cells.txt $(OPENROAD) scripts/loop_report.tcl > $(LOGS)/loop_report.log
+
+picture-loop: loop-report
+	$(PYTHON) scripts/layout_image.py --mark $(FLOW_BUILD)/reports/loop_cells.txt $(FLOW_BUILD)/9_final.def \
+	    doc/layout_loop.png $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+
 final-scan-shift: $(FINAL_DB)
 	$(PYTHON) tests/scan/run_scan.py $(FINAL_DB) --chains $(FLOW_BUILD)/reports/scan_chains.txt --out build/scan_final
 
@@ -265,7 +285,7 @@ final-scan-shift: $(FINAL_DB)
 signoff: $(FLOW_BUILD)/vdp.gds views
 	status=0; \
 	signoff run signoff/vdp.toml -j $(THREADS) --out $(SIGNOFF_OUT)/vdp || status=1; \
-	for target in final-scan-shift xcheck tree-report regfile-paths utilization; do \
+	for target in final-scan-shift xcheck bench-random tree-report regfile-paths hold-buffers loop-report utilization; do \
 	    $(MAKE) $$target || { echo "signoff: make $$target failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -307,7 +327,7 @@ STAGE_CHAIN := 1_synth.v: \
                7_groute.odb:6_cts.odb \
                8_route.odb:7_groute.odb \
                8_eco.odb:8_route.odb \
-               9_final.odb:8_route.odb \
+               9_final.odb:8_eco.odb \
                vdp.gds:9_final.odb \
                $(VIEW_CORNERS:%=views/vdp_%.lib:9_final.odb) \
                views/vdp.lef:9_final.odb

@@ -68,17 +68,41 @@ detailed_placement
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
+# Detailed routing reads some of its own off-grid jogs at the SRAM and port
+# pins back as non-orthogonal wires and stops (DRT-1010, on 31 SRAM nets
+# and one port net in the r13 trials), so every net on an SRAM pin or a
+# port is routed again as well.
+set reroute [dict create]
 set after [net_signatures]
-set changed 0
 dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        dict set reroute $name 1
+    }
+}
+set changed [dict size $reroute]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set reroute [$net getName] 1
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set reroute [$net getName] 1
+    }
+}
+dict for {name -} $reroute {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    incr changed
 }
-puts "eco: $changed nets to route again"
+puts "eco: $changed changed nets and [expr {[dict size $reroute] - $changed}] SRAM and port nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
 # -----------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 # =============================================================================
 
 source flow/setup.tcl
-load_stage 8_route 1
+load_stage 8_eco 1
 
 density_fill -rules $platform_dir/fill.json
 global_connect
