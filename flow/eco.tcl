@@ -60,7 +60,6 @@ set before [net_signatures]
 # incremental routing stopped with RSZ-0074 on the routed r11 block and with
 # GRT-0229 at global route, and hold passed at sign-off without a change
 # (r12), so no hold repair runs here.
-global_route -start_incremental
 repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap" -verbose
 
 set_placement_padding -global -left 1 -right 1
@@ -68,42 +67,22 @@ detailed_placement
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
-# Detailed routing reads some of its own off-grid jogs at the SRAM and port
-# pins back as non-orthogonal wires and stops (DRT-1010, on 31 SRAM nets
-# and one port net in the r13 trials), so every net on an SRAM pin or a
-# port is routed again as well.
-set reroute [dict create]
+# The changed nets lose their wires and are routed again along the guides
+# of the global route, which still cover their pins after legalization.
+# Incremental global routing is not used: it turned the routed wires of the
+# off-grid SRAM and port pins into guides that detailed routing then
+# rejected as non-orthogonal (DRT-1010, r13 trials).
+set changed 0
 set after [net_signatures]
 dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-        dict set reroute $name 1
-    }
-}
-set changed [dict size $reroute]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set reroute [$net getName] 1
-            }
-        }
-    }
-}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set reroute [$net getName] 1
-    }
-}
-dict for {name -} $reroute {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
+    incr changed
 }
-puts "eco: $changed changed nets and [expr {[dict size $reroute] - $changed}] SRAM and port nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+puts "eco: $changed nets to route again"
 
 # -----------------------------------------------------------------------------
 # Routing

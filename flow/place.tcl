@@ -12,16 +12,18 @@ load_stage 4_pdn
 source flow/cluster.tcl
 
 # Timing-driven placement runs repair_design inside, and its rebuffering
-# stopped with RSZ-2008 (wire step options empty) on the output net of this
-# flop (r15). The net is left untouched there and repaired after placement.
-set held_net [get_nets -of_objects [get_pins -of_objects [get_cells u_scratchpad.e3_sram5\[1\]*] \
-                  -filter "direction == output"]]
-if {[llength $held_net] != 1} {
-    error "found [llength $held_net] nets for u_scratchpad.e3_sram5\[1\]"
+# stopped with RSZ-2008 (wire step options empty) on the outputs of
+# u_scratchpad.e3_sram5[1] (r15) and, with that net held, of e3_sram5[0]
+# (r16). The E3 select flops of the load aligner (window, bank, byte and
+# SRAM 5) are therefore held out of that repair and repaired after placement.
+set held_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_scratchpad.e3_*] \
+                   -filter "direction == output"]]
+if {[llength $held_nets] < 12} {
+    error "found [llength $held_nets] output nets of the E3 aligner selects, expected 12 or more"
 }
-set_dont_touch $held_net
+set_dont_touch $held_nets
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
-unset_dont_touch $held_net
+unset_dont_touch $held_nets
 remove_cluster
 
 # -----------------------------------------------------------------------------
