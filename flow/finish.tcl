@@ -1,11 +1,13 @@
 # =============================================================================
-# finish.tcl : Metal fill and final views
+# finish.tcl : Final database, DEF and netlist
 # =============================================================================
 
 source flow/setup.tcl
 load_stage 8_eco 1
 
-density_fill -rules $platform_dir/fill.json
+# The block carries no metal fill. The chip fills and checks density over
+# the whole die, and TopMetal2, which the platform's fill rules also cover,
+# belongs to the chip.
 global_connect
 
 save_stage 9_final
