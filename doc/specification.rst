@@ -655,6 +655,17 @@ output is driven straight from a flip-flop. ``dma_rsp_ready``, ``axi_bready``
 and ``axi_rready`` are the exceptions among the inputs (interface
 specification, section 3.5).
 
+Each slot's operand registers exist twice. The ALU copy drives the slot's
+ALU alone, and the unit copy drives the multiplier and SAD unit (slots 0 and
+1) or the shifter, the memory address and the store data (slots 2 and 3).
+Both load the same forwarding mux output, so they hold the same value in
+every cycle. The cluster is a placement region that holds both copies, the
+register file and every gate between a register file entry or a result
+register and an operand register input. The region is sized so that these
+cells take 36% of it, because global placement counts the cell padding and
+the pin density on top of their area, and it is dropped once global
+placement ends.
+
 10.5 Pins
 ---------
 

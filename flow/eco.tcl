@@ -60,6 +60,14 @@ set before [net_signatures]
 # incremental routing stopped with RSZ-0074 on the routed r11 block and with
 # GRT-0229 at global route, and hold passed at sign-off without a change
 # (r12), so no hold repair runs here.
+#
+# The resizer takes the parasitics of the nets it changes from incremental
+# global routing, and without it stopped with a segmentation fault (r13
+# trial). Incremental routing is opened for that alone and not ended, since
+# ending it turned the routed wires of the off-grid SRAM and port pins into
+# guides that detailed routing then rejected as non-orthogonal (DRT-1010,
+# r13 trials). Detailed routing then follows the guides of 7_groute.
+global_route -start_incremental
 repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap" -verbose
 
 set_placement_padding -global -left 1 -right 1
@@ -67,22 +75,26 @@ detailed_placement
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
-# The changed nets lose their wires and are routed again along the guides
-# of the global route, which still cover their pins after legalization.
-# Incremental global routing is not used: it turned the routed wires of the
-# off-grid SRAM and port pins into guides that detailed routing then
-# rejected as non-orthogonal (DRT-1010, r13 trials).
+# Every signal net loses its wires and is routed again along the guides of
+# the global route, which still cover the pins after legalization. Routing
+# only the changed nets failed in a new session: detailed routing read its
+# own off-grid jogs at the SRAM and port pins back as non-orthogonal wires
+# and stopped (DRT-1010), and with those nets cleared as well it laid new
+# tracks over the kept wires and reached 364,754 violations in its first
+# pass (r13 trials).
 set changed 0
 set after [net_signatures]
 dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        incr changed
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    incr changed
 }
-puts "eco: $changed nets to route again"
+puts "eco: $changed nets changed, every signal net routed again"
 
 # -----------------------------------------------------------------------------
 # Routing
