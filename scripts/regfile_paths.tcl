@@ -53,8 +53,9 @@ if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
 # -----------------------------------------------------------------------------
 
 # Both classes end at the D pins of the operand registers (A and B of each
-# slot). Scan inputs are left out because the chain order sets those paths.
-set operand_pattern {u_core.u_operand.g_register[*].u_register.q[*]*}
+# slot), the ALU copy and the unit copy alike. Scan inputs are left out
+# because the chain order sets those paths.
+set operand_pattern {u_core.u_operand.g_*register[*].u_register.q[*]*}
 
 # Forwarding starts at every register that one of the twelve results is
 # computed from, its write tag included. The E1 ALU result comes straight from
