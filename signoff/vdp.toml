@@ -5,9 +5,9 @@
 include = "signoff/vdp.limits.toml"
 design = "design.json"
 
-# The kit's latch-up rules run flat on one core and had not finished after
-# 180 minutes at the default patience of 3 (r11).
-patience = 8
+# Twice every tool's time-out. The main layout decks took at most 27
+# minutes and LVS 18 on r13.
+patience = 2
 
 # The flow's build folder; another run is judged with -D flow=FOLDER
 [vars]
