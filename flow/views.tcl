@@ -38,9 +38,11 @@ proc write_text {path text} {
 # -----------------------------------------------------------------------------
 
 # Without VIEW_CORNER the session writes the abstract, the netlist and the
-# scan chains. With it, the session writes that corner's parasitics, timing
-# model and boundary constraints and nothing else.
+# scan chains. With it, the session writes that corner's parasitics, its
+# functional timing model and the boundary constraints of both modes, or
+# with VIEW_MODE=shift the scan shift timing model from those parasitics.
 set corner     [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
+set mode       [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set parasitics [expr {[info exists ::env(VIEW_PARASITICS)] ? $::env(VIEW_PARASITICS) : "extract"}]
 set database   $build/9_final.odb
 
@@ -53,6 +55,9 @@ set corner_files {
 
 if {$corner ne "" && ![dict exists $corner_files $corner]} {
     error "views: VIEW_CORNER is '$corner', not one of [dict keys $corner_files]"
+}
+if {$mode ni {func shift}} {
+    error "views: VIEW_MODE is '$mode', not func or shift"
 }
 if {$parasitics ni {extract estimate}} {
     error "views: VIEW_PARASITICS is '$parasitics', not extract or estimate"
@@ -228,9 +233,13 @@ if {$corner eq ""} {
 
 lassign [dict get $corner_files $corner] cells macro supply rc_scale
 set spef  $views/vdp_$corner.spef
-set model $views/vdp_$corner.lib
+set model [expr {$mode eq "func" ? "$views/vdp_$corner.lib" : "$views/vdp_${mode}_$corner.lib"}]
 set modes {func shift}
-file delete $spef $model {*}[lmap mode $modes {set _ $views/vdp_${mode}_$corner.sdc}]
+if {$mode eq "func"} {
+    file delete $spef $model {*}[lmap name $modes {set _ $views/vdp_${name}_$corner.sdc}]
+} else {
+    file delete $model
+}
 
 define_corners $corner
 foreach library [list $platform_dir/lib/$cells.lib $sram_dir/lib/$sram$macro.lib] {
@@ -246,16 +255,18 @@ read_db $database
 
 # write_timing_model counts a port's driving cell into every arc from that
 # port, and the clock port's into every clocked arc. OpenSTA cannot remove
-# a driving cell once set, so the model reads a copy of func.sdc without it.
-set stream [open constraints/func.sdc]
+# a driving cell once set, so the model reads a copy of the mode's
+# constraints without it.
+require_file constraints/$mode.sdc
+set stream [open constraints/$mode.sdc]
 set text [read $stream]
 close $stream
 set driving_cells [regexp -all -inline -line {^[ \t]*set_driving_cell\M.*$} $text]
 regsub -all -line {^[ \t]*set_driving_cell\M.*$} $text {} text
 if {[string first set_driving_cell $text] >= 0} {
-    error "views: func.sdc sets a driving cell in a form that cannot be left out"
+    error "views: $mode.sdc sets a driving cell in a form that cannot be left out"
 }
-set model_sdc $build/reports/views_$corner.sdc
+set model_sdc $build/reports/views_${mode}_$corner.sdc
 write_text $model_sdc $text
 
 # A Liberty arc can refer only to a clock port, so the model drops clk_ctrl
@@ -281,6 +292,9 @@ set_propagated_clock [all_clocks]
 if {$parasitics eq "estimate"} {
     source $platform_dir/setRC.tcl
     estimate_parasitics -placement
+} elseif {$mode ne "func"} {
+    require_view $spef {\*D_NET}
+    read_spef $spef
 } else {
     set rules $platform_dir/IHP_rcx_patterns.rules
     require_file $rules
@@ -308,8 +322,9 @@ delete_generated_clock [get_clocks clk_ctrl]
 # -----------------------------------------------------------------------------
 
 # The raw model is kept aside until it has passed the checks below.
-set raw_model $build/reports/views_$corner.lib
-write_timing_model -library_name vdp_$corner -cell_name vdp $raw_model
+set raw_model $build/reports/views_${mode}_$corner.lib
+set library [expr {$mode eq "func" ? "vdp_$corner" : "vdp_${mode}_$corner"}]
+write_timing_model -library_name $library -cell_name vdp $raw_model
 set text [require_view $raw_model {timing_type : setup_rising}]
 
 # The model lists the supply ports as signal inputs. They are rewritten as
@@ -357,7 +372,7 @@ if {![dict size $outputs] || [llength $unclocked]} {
 
 # The kit's fast SRAM model is characterised at -55 C, against -40 C for
 # the cells, so the arcs through the SRAMs are estimates at that corner.
-set origin "/* vdp at the $corner corner, written by flow/views.tcl from [file tail $database]"
+set origin "/* vdp in $mode mode at the $corner corner, written by flow/views.tcl from [file tail $database]"
 if {$parasitics eq "estimate"} {
     append origin " with placement estimates in place of extraction"
 }
@@ -370,6 +385,9 @@ if {![regsub {^(library\s*\([^)]*\)\s*\{\n)} $text "\\1$origin" text]} {
     error "views: $raw_model does not begin with a library group"
 }
 write_text $model $text
+if {$mode ne "func"} {
+    exit
+}
 
 # -----------------------------------------------------------------------------
 # Boundary constraints
@@ -570,16 +588,16 @@ proc boundary_sdc {records} {
     return $out
 }
 
-foreach mode $modes {
-    require_file constraints/$mode.sdc
-    set lines [boundary_sdc [record_mode constraints/$mode.sdc]]
-    set header "# vdp_${mode}_$corner.sdc : written by flow/views.tcl from constraints/$mode.sdc\n"
-    append header "# Boundary constraints of vdp, $mode mode, $corner corner. Budgets count from clk at the port,\n"
+foreach name $modes {
+    require_file constraints/$name.sdc
+    set lines [boundary_sdc [record_mode constraints/$name.sdc]]
+    set header "# vdp_${name}_$corner.sdc : written by flow/views.tcl from constraints/$name.sdc\n"
+    append header "# Boundary constraints of vdp, $name mode, $corner corner. Budgets count from clk at the port,\n"
     append header "# each with the arrival at its reference register ("
     append header [join [lmap {clock side} [concat {*}[lmap clock [dict keys $arrivals] {list $clock min $clock max}]] {
         format "%s %s %.3f ns" $clock [expr {$side eq "min" ? "early" : "late"}] [dict get $arrivals $clock $side]
     }] ", "]
     append header ") added.\n"
-    write_text $views/vdp_${mode}_$corner.sdc "$header\n[join $lines "\n"]\n"
-    require_view $views/vdp_${mode}_$corner.sdc {create_clock -name clk }
+    write_text $views/vdp_${name}_$corner.sdc "$header\n[join $lines "\n"]\n"
+    require_view $views/vdp_${name}_$corner.sdc {create_clock -name clk }
 }

@@ -40,10 +40,12 @@ if {$parasitics ni {spef estimate}} {
 }
 set spef [expr {$parasitics eq "spef" ? "$views/vdp_$corner.spef" : ""}]
 lassign [dict get $corner_files $corner] cells macro
+set library [expr {$mode eq "func" ? "vdp_$corner" : "vdp_${mode}_$corner"}]
+set model $views/$library.lib
 
 set inputs [list $platform_dir/lib/$cells.lib]
 switch $side {
-    model    { lappend inputs $platform_dir/lef/sg13g2_tech.lef $views/vdp.lef $views/vdp_$corner.lib \
+    model    { lappend inputs $platform_dir/lef/sg13g2_tech.lef $views/vdp.lef $model \
                    $views/vdp_${mode}_$corner.sdc }
     block    { lappend inputs $sram_dir/lib/$sram$macro.lib $database {*}$spef constraints/$mode.sdc }
     boundary { lappend inputs $sram_dir/lib/$sram$macro.lib $database {*}$spef $views/vdp_${mode}_$corner.sdc }
@@ -66,16 +68,16 @@ if {$side eq "model"} {
     read_lef $platform_dir/lef/sg13g2_stdcell.lef
     read_lef $views/vdp.lef
     read_liberty -corner $corner $platform_dir/lib/$cells.lib
-    read_liberty -corner $corner $views/vdp_$corner.lib
+    read_liberty -corner $corner $model
 
     set names {}
     set declarations {}
-    foreach port [get_lib_pins vdp_$corner/vdp/*] {
+    foreach port [get_lib_pins $library/vdp/*] {
         if {[$port is_bus_bit]} continue
         set name [get_name $port]
         set range ""
         if {[$port is_bus]} {
-            set indices [lmap bit [get_lib_pins vdp_$corner/vdp/$name\[*\]] {
+            set indices [lmap bit [get_lib_pins $library/vdp/$name\[*\]] {
                 regsub {.*\[(\d+)\]$} [get_name $bit] {\1}
             }]
             set indices [lsort -integer $indices]
@@ -85,7 +87,7 @@ if {$side eq "model"} {
         lappend declarations "  [get_property $port direction] $range$name;"
     }
     if {[llength $names] == 0} {
-        fail "vdp_$corner.lib has no pins on cell vdp"
+        fail "$model has no pins on cell vdp"
     }
     set top $build/reports/readback_top.v
     set stream [open $top w]
@@ -97,7 +99,7 @@ if {$side eq "model"} {
     read_verilog $top
     link_design vdp_top
     read_sdc $views/vdp_${mode}_$corner.sdc
-    set basis "LEF and Liberty of $views, [file tail $views/vdp_${mode}_$corner.sdc]"
+    set basis "[file tail $views/vdp.lef], [file tail $model], [file tail $views/vdp_${mode}_$corner.sdc]"
 } else {
     read_liberty -corner $corner $platform_dir/lib/$cells.lib
     read_liberty -corner $corner $sram_dir/lib/$sram$macro.lib
