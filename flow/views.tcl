@@ -306,14 +306,14 @@ if {$parasitics eq "estimate"} {
     read_spef $spef
 }
 
-# Reference register of each clock's port budgets, as sign-off picks it
-set references {}
-foreach clock [lmap object [all_clocks] {get_name $object}] {
-    set words [at_mean_arrival $clock]
-    if {[llength $words] != 4} {
-        error "views: no reference register for $clock: $words"
-    }
-    dict set references $clock [lindex $words 3]
+# Registers of each clock, for the reference registers of the budgets once
+# clk_ctrl is gone
+set registers {}
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict set registers $clock [dict keys $pins]
+}
+if {[lsort [dict keys $registers]] ne [lsort [lmap object [all_clocks] {get_name $object}]]} {
+    error "views: registers found for [dict keys $registers] only"
 }
 delete_generated_clock [get_clocks clk_ctrl]
 
@@ -400,7 +400,20 @@ if {$mode ne "func"} {
 foreach line $driving_cells {
     eval $line
 }
-proc reference_arrival {pin side} {
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+
+# Reference register of each clock's budgets: the register nearest the mean
+# arrival, as sign-off picks it. The pick waits for the port drivers, since
+# without them it fell on another register 8 ps away (r13).
+proc vertex_time {vertex edge {upright 0}} {
+    set times [dict values [::clock_arrival::at_vertex $vertex $edge $upright]]
+    if {[llength $times] != 1} {
+        return ""
+    }
+    return [lindex [dict values [lindex $times 0]] 0]
+}
+proc edge_arrival {pin side} {
     set vertex [lindex [$pin vertices] 0]
     set times [dict values [::clock_arrival::edges $vertex rise $side]]
     if {[llength $times] != 1} {
@@ -408,12 +421,30 @@ proc reference_arrival {pin side} {
     }
     return [sta::time_sta_ui [lindex $times 0]]
 }
-sta::worst_slack_cmd max
-sta::worst_slack_cmd min
 set arrivals {}
-dict for {clock pin} $references {
+dict for {clock pins} $registers {
+    set times {}
+    foreach pin $pins {
+        set vertex [lindex [$pin vertices] 0]
+        set time [vertex_time $vertex [::clock_arrival::active_edge $vertex]]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set ranked {}
+    foreach pin $pins {
+        set time [vertex_time [lindex [$pin vertices] 0] rise 1]
+        if {$time ne ""} {
+            lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin] $pin]
+        }
+    }
+    if {![llength $ranked]} {
+        error "views: no register of $clock is clocked on a rising edge"
+    }
+    set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
     foreach side {min max} {
-        dict set arrivals $clock $side [reference_arrival $pin $side]
+        dict set arrivals $clock $side [edge_arrival $pin $side]
     }
     puts [format "views: %-8s reference %-60s early %.3f late %.3f ns" $clock [get_full_name $pin] \
               [dict get $arrivals $clock min] [dict get $arrivals $clock max]]
@@ -554,6 +585,20 @@ proc boundary_sdc {records} {
                     }
                 }
                 lappend words -$side [format %.3f $value] [boundary_text [lindex $plain 1]]
+                lappend out [join $words " "]
+            }
+            set_max_delay {
+                # The model's checks already net out the clock's insertion
+                # delay, which -ignore_clock_latency cannot take back at the
+                # boundary, so the bound is shortened by the late arrival.
+                set words [lmap word $record {boundary_text $word}]
+                if {[dict exists $options -ignore_clock_latency]} {
+                    set master [lindex [dict keys $clocks] 0]
+                    set value [lindex $plain 0]
+                    set index [lsearch -exact $words $value]
+                    set words [lreplace $words $index $index \
+                                   [format %.3f [expr {$value - [dict get $::arrivals $master max]}]]]
+                }
                 lappend out [join $words " "]
             }
             default {
