@@ -1,0 +1,191 @@
+=====================================================
+readback: Hand-off views of r13 read back as the chip
+=====================================================
+
+1. Setup
+========
+
+The views were written from the routed database of r13 (``9_final.odb``,
+its DEF, scan chain list and GDS, copied into a build folder of their own)
+by ``flow/views.tcl`` of commit 0e017bf, at 2 threads: the abstract, netlist
+and chain file in one session, then for each corner one session for the
+SPEF, the functional model and the boundary constraints of both modes, and
+one for the shift model from that SPEF. Writing all of them took about 7
+minutes.
+
+``scripts/view_readback.tcl`` times every port at one corner in one
+session, in three ways:
+
+- model: the technology LEF, ``vdp.lef``, the corner's model and a top
+  ``vdp_top`` that holds ``vdp`` as its only instance, with the corner's
+  boundary constraints, as the chip reads them;
+- block: the routed database with the corner's SPEF and
+  ``constraints/func.sdc`` or ``shift.sdc``, as sign-off times the block;
+- boundary: the routed database with the boundary constraints, which
+  separates the translation of the constraints from the model.
+
+For each port it gives the worst setup and hold slack of the paths from an
+input or to an output, and ``scripts/readback_compare.py`` sets two reports
+side by side by port group.
+
+2. Abstract
+===========
+
+``scripts/check_lef.py`` passed the outline (2,064 by 1,290 um, origin 0 0,
+class BLOCK), all 458 signal pins (layer and shape as in the DEF, on the
+north edge), both supply pins (120 and 123 shapes, all on TopMetal1) and the
+obstructions (every shape of the block on Metal1 to TopMetal1 inside them).
+It failed on TopMetal2:
+
+::
+
+   FAIL: the block has 24806 shapes on TopMetal2, bounding box (10080,11340;2048080,1272340)
+
+They are the fill of ``density_fill`` in ``flow/finish.tcl``, which takes
+the platform's ``fill.json`` with its TopMetal2 entry. The GDS holds them
+too (24,806 shapes on 134/22), while the abstract does not block
+TopMetal2, so the chip's TopMetal2 straps and wires would cross floating
+fill of the block. The same finish script made r11 and r12. The fill must
+stop at TopMetal1 before a hand-off; the view script cannot mend it.
+
+The check was also run on two copies of the abstract. Both failed as they
+should, besides the fill:
+
+=====================================================  ==============================================
+Copy                                                   Report
+=====================================================  ==============================================
+``axi_awvalid`` moved 2 um south                       ``pin axi_awvalid ... is not on the north edge``
+TopMetal2 obstruction added                            ``obstruction on TopMetal2 at (500.0, 500.0,
+                                                       520.0, 1290.0)``
+=====================================================  ==============================================
+
+On the placed database of r13, which has no fill, the abstract passed.
+
+3. Read-back
+============
+
+The chain file traced eight chains (seven of 554 flip-flops and one of 553,
+chains 0 and 7 inverting), equal to the stitched list. The reference
+registers gave these clock arrivals in ns at the ``clk`` pin:
+
+======  ===============  ===============
+Corner  clk, early/late  clk_ctrl
+======  ===============  ===============
+slow    1.746 / 1.930    1.756 / 1.941
+typ     1.106 / 1.223    1.120 / 1.237
+fast    0.748 / 0.826    0.760 / 0.841
+======  ===============  ===============
+
+The boundary constraints on the routed database reproduce the block's own
+slack within 0.001 ns on every port group at every corner, except the
+three that section 4 explains (AXI4-Lite inputs, ``scan_in``, resets). The
+table gives the worst slack of each group at the slow corner in the
+functional mode, in ns, from the block and from the model.
+
+==================  =====  ===========  ===========  ==========  ==========
+Ports               Count  Setup block  Setup model  Hold block  Hold model
+==================  =====  ===========  ===========  ==========  ==========
+bundle inputs       161    +1.919       +1.932       +0.272      +0.418
+``clk_ctrl_en``     1      +2.234       +2.239       +1.025      +1.153
+DMA inputs          85     +0.724       +0.858       +0.604      +0.791
+AXI4-Lite inputs    65     +6.565       +6.472       +0.324      +0.343
+``scan_in``         8      +2.150       +2.495       +0.182      +0.352
+resets              2      +4.082       +3.907       none        none
+``bundle_ready``    1      +2.650       +2.650       +0.553      +0.544
+flags               17     +2.624       +2.610       +0.450      +0.453
+DMA outputs         66     +2.245       +2.236       +0.533      +0.525
+AXI4-Lite outputs   41     +6.650       +6.635       +0.459      +0.462
+``scan_out``        8      +3.465       +3.431       +0.533      +0.536
+==================  =====  ===========  ===========  ==========  ==========
+
+The table gives the largest difference, model less block, over the ports
+of each class at each corner. A positive figure means that the model reads
+better than the block.
+
+==========================================  ==============  ==============  ==============
+Class, check                                slow            typ             fast
+==========================================  ==============  ==============  ==============
+Outputs, setup (func)                       -0.034          -0.047          -0.041
+Outputs, hold (func)                        +0.018          +0.033          +0.032
+Core inputs, setup (func)                   +0.134          +0.102          +0.082
+Core inputs, hold (func)                    +0.195          +0.102          +0.055
+AXI4-Lite inputs, setup (func)              -0.104          -0.044          -0.020
+``scan_in``, setup (func)                   +0.345          +0.318          +0.296
+Resets, bound (func)                        -0.427          -0.253          -0.147
+Resets, hold (shift)                        +0.267          +0.147          +0.091
+``scan_in``, hold (shift)                   +0.248          +0.130          +0.076
+==========================================  ==============  ==============  ==============
+
+4. Causes
+=========
+
+Clock to output agrees within 0.05 ns at every corner. The models carry no
+derate, and the boundary constraints apply the block's 5% to their
+clock-to-output arcs as to any cell.
+
+The input checks of a model are single values, and no derate reaches them.
+With the derates taken out of the boundary constraints, the routed block's
+bundle inputs read 0.084 ns better in setup and 0.099 ns better in hold at
+the slow corner. Against that block the model reads 0.071 ns worse in setup
+and 0.047 ns better in hold, which is the lumping of each pin's paths into
+one check value. It was not traced further. The port driver's delay into
+the clock pin is the same in both (0.228 ns in the model, 0.224 ns in the
+block for the hold path of ``bundle_valid``). Over every input, resets and
+``scan_in`` included, the model reads at most 0.267 ns better in hold at
+the slow corner, 0.147 ns at typical and 0.091 ns at fast, and the
+integration notes ask the chip for that margin.
+
+The block's AXI4-Lite input paths get a credit for the clock path that
+their reference register shares with the capturing register, which no
+view can carry:
+
+::
+
+   14.280   14.280   clock clk_ctrl (rise edge)
+   -0.430   15.600   clock uncertainty
+    0.136   15.737   clock reconvergence pessimism
+             6.708   slack (MET)        axi_araddr[9] at the slow corner
+
+The chains of ``scan_in[0]`` and ``scan_in[1]`` start in the AXI4-Lite
+slave. In the functional mode the block times them from ``clk`` to
+``clk_ctrl`` with the latter's setup uncertainty of 0.43 ns, while the
+model, which knows only ``clk``, applies 0.21 ns. These paths carry no
+function in that mode, and in the shift mode both clocks have 0.43 ns.
+
+The reset checks of the model are the worst over each reset's flip-flops
+and are netted against one clock arrival. In the functional mode the model
+reads up to 0.43 ns worse than the block, in the shift mode up to 0.27 ns
+better in hold.
+
+5. Faults of the view script
+============================
+
+The read-back found four faults, each fixed and read again:
+
+- The functional model has no hold arcs for the resets, which only the
+  shift constraints time, so the shift read-back lacked them. Each corner
+  now has a shift model.
+- The AXI4-Lite hold multicycle counted in cycles of the virtual 70 MHz
+  clock, its default, and moved the hold check 14.28 ns away. On r13's
+  database after hold repair, with placement estimates, the model read
+  +7.409 ns of AXI4-Lite input hold against the block's +0.340 ns. It now
+  counts core cycles (``-end``).
+- The reset bound kept ``-ignore_clock_latency``, which cannot take back
+  the insertion delay that the model's checks already net out. The model
+  read 1.755 ns better than the block at the slow corner, 1.150 ns at
+  typical and 0.801 ns at fast. The bound is now shortened by the late
+  arrival, so the boundary constraints on the routed database read that
+  much tighter than the block, as they should for the model.
+- The reference registers were picked before the port drivers were set,
+  and the slow corner's fell on a register 8 ps from sign-off's. The pick
+  now follows the drivers.
+
+6. Not checked
+==============
+
+The views have not been read by another timer or router. The shift models
+were compared in the shift mode only. ``scripts/regfile_paths.tcl`` and
+``scripts/clock_tree_report.tcl`` stop at the typical corner, because
+``flow/setup.tcl`` lists only the slow and fast libraries. The fast SRAM
+model is characterised at -55 C, so the fast figures that pass through the
+SRAMs are estimates.
