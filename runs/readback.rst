@@ -45,8 +45,11 @@ They are the fill of ``density_fill`` in ``flow/finish.tcl``, which takes
 the platform's ``fill.json`` with its TopMetal2 entry. The GDS holds them
 too (24,806 shapes on 134/22), while the abstract does not block
 TopMetal2, so the chip's TopMetal2 straps and wires would cross floating
-fill of the block. The same finish script made r11 and r12. The fill must
-stop at TopMetal1 before a hand-off; the view script cannot mend it.
+fill of the block. The same finish script made r11 and r12, and the view
+script cannot mend it. With a copy of ``fill.json`` without TopMetal2,
+``density_fill`` on r13's ``8_route.odb`` placed the same fill on Metal1 to
+TopMetal1 (2,297 to 49,988 shapes a layer, as before) and none on
+TopMetal2, and the abstract check passed on the result.
 
 The check was also run on two copies of the abstract. Both failed as they
 should, besides the fill:
