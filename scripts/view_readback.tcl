@@ -2,13 +2,13 @@
 # view_readback.tcl : Port timing of the hand-off views or the block
 # =============================================================================
 
-set build   $::env(FLOW_BUILD)
-set side    $::env(READBACK_SIDE)
-set corner  $::env(READBACK_CORNER)
-set mode    [expr {[info exists ::env(READBACK_MODE)] ? $::env(READBACK_MODE) : "func"}]
-set report  $::env(READBACK_OUT)
-set views   [expr {[info exists ::env(READBACK_VIEWS)] ? $::env(READBACK_VIEWS) : "$build/views"}]
-set database [expr {[info exists ::env(READBACK_DB)] ? $::env(READBACK_DB) : "$build/9_final.odb"}]
+set build      $::env(FLOW_BUILD)
+set side       $::env(READBACK_SIDE)
+set corner     $::env(READBACK_CORNER)
+set report     $::env(READBACK_OUT)
+set mode       [expr {[info exists ::env(READBACK_MODE)] ? $::env(READBACK_MODE) : "func"}]
+set views      [expr {[info exists ::env(READBACK_VIEWS)] ? $::env(READBACK_VIEWS) : "$build/views"}]
+set database   [expr {[info exists ::env(READBACK_DB)] ? $::env(READBACK_DB) : "$build/9_final.odb"}]
 set parasitics [expr {[info exists ::env(READBACK_PARASITICS)] ? $::env(READBACK_PARASITICS) : "spef"}]
 set_thread_count $::env(THREADS)
 file mkdir [file dirname $report]
@@ -34,6 +34,9 @@ if {![dict exists $corner_files $corner]} {
 }
 if {$side ni {model block boundary}} {
     fail "READBACK_SIDE is '$side', not model, block or boundary"
+}
+if {$mode ni {func shift}} {
+    fail "READBACK_MODE is '$mode', not func or shift"
 }
 if {$parasitics ni {spef estimate}} {
     fail "READBACK_PARASITICS is '$parasitics', not spef or estimate"
