@@ -62,7 +62,8 @@ TopMetal2 obstruction added                            ``obstruction on TopMetal
                                                        520.0, 1290.0)``
 =====================================================  ==============================================
 
-On the placed database of r13, which has no fill, the abstract passed.
+On r13's database after the power grid (``4_pdn.odb``), which has no fill,
+the abstract passed.
 
 3. Read-back
 ============
