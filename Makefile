@@ -208,25 +208,54 @@ scan-shift: $(FLOW_BUILD)/5_place.odb
 FINAL_DB     := $(FLOW_BUILD)/9_final.odb
 VIEWS        := $(FLOW_BUILD)/views
 VIEW_CORNERS := slow typ fast
+READBACK     := $(FLOW_BUILD)/reports/readback
 
-.PHONY: views $(addprefix views-,$(VIEW_CORNERS))
-views: $(VIEWS)/vdp.lef $(VIEWS)/vdp.v $(VIEWS)/vdp.sdc $(VIEW_CORNERS:%=$(VIEWS)/vdp_%.lib) $(FLOW_BUILD)/vdp.gds
+.PHONY: views check-views pin-table readback $(addprefix views-,$(VIEW_CORNERS))
+views: $(VIEWS)/vdp.lef $(VIEWS)/vdp.v $(VIEWS)/vdp_chains.txt $(VIEW_CORNERS:%=$(VIEWS)/vdp_%.lib) \
+       $(VIEW_CORNERS:%=$(VIEWS)/vdp_shift_%.lib) $(FLOW_BUILD)/vdp.gds
 
-$(addprefix views-,$(VIEW_CORNERS)): views-%: $(VIEWS)/vdp_%.lib
+$(addprefix views-,$(VIEW_CORNERS)): views-%: $(VIEWS)/vdp_%.lib $(VIEWS)/vdp_shift_%.lib
 
-$(VIEWS)/vdp_%.spef $(VIEWS)/vdp_%.lib &: $(FINAL_DB) $(STAMPS)/views/vdp_%.lib.hash
+$(VIEWS)/vdp_%.spef $(VIEWS)/vdp_%.lib $(VIEWS)/vdp_func_%.sdc $(VIEWS)/vdp_shift_%.sdc &: $(FINAL_DB) \
+        $(STAMPS)/views/vdp_%.lib.hash
 	@mkdir -p $(LOGS)
 	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
 	@$(record_stamp)
 
-$(VIEWS)/vdp.lef $(VIEWS)/vdp.v $(VIEWS)/vdp.sdc &: $(FINAL_DB) $(VIEWS)/vdp_slow.spef $(VIEWS)/vdp_fast.spef \
-        $(STAMPS)/views/vdp.lef.hash
+$(VIEWS)/vdp_shift_%.lib: $(VIEWS)/vdp_%.spef $(STAMPS)/views/vdp_shift_%.lib.hash
+	@mkdir -p $(LOGS)
+	VIEW_CORNER=$* VIEW_MODE=shift $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_shift_$*.log
+	@$(record_stamp)
+
+$(VIEWS)/vdp.lef $(VIEWS)/vdp.v $(VIEWS)/vdp_chains.txt &: $(FINAL_DB) $(STAMPS)/views/vdp.lef.hash
 	@mkdir -p $(LOGS)
 	VIEW_CORNER= $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views.log
 	@$(record_stamp)
 
-$(STAMPS)/views/%.hash: private reads := flow/views.tcl constraints/func.sdc
+$(STAMPS)/views/%.hash: private reads := flow/views.tcl constraints/func.sdc constraints/shift.sdc
 $(STAMPS)/views/%.hash: private settings = THREADS=$(THREADS) VIEW_PARASITICS=$(or $(VIEW_PARASITICS),extract)
+
+# The abstract against the database, the pin table of the integration notes,
+# and the views read back as the chip reads them, each corner and mode
+check-views: $(VIEWS)/vdp.lef $(FINAL_DB)
+	$(PYTHON) scripts/check_lef.py $(VIEWS)/vdp.lef $(FLOW_BUILD)/9_final.def --report $(FLOW_BUILD)/reports/check_lef.txt
+
+pin-table: $(FINAL_DB)
+	$(PYTHON) scripts/pin_table.py $(FLOW_BUILD)/9_final.def --out doc/pins.rst
+
+readback: $(VIEWS)/vdp.lef $(VIEW_CORNERS:%=$(VIEWS)/vdp_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/vdp_shift_%.lib)
+	@mkdir -p $(LOGS) $(READBACK)
+	status=0; \
+	for corner in $(VIEW_CORNERS); do for mode in func shift; do \
+	    for side in block model; do \
+	        READBACK_SIDE=$$side READBACK_MODE=$$mode READBACK_CORNER=$$corner \
+	        READBACK_OUT=$(READBACK)/$${side}_$${mode}_$$corner.txt \
+	            $(OPENROAD) scripts/view_readback.tcl > $(LOGS)/readback_$${side}_$${mode}_$$corner.log 2>&1 || status=1; \
+	    done; \
+	    $(PYTHON) scripts/readback_compare.py $(READBACK)/block_$${mode}_$$corner.txt $(READBACK)/model_$${mode}_$$corner.txt \
+	        --out $(READBACK)/compare_$${mode}_$$corner.txt || status=1; \
+	done; done; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Own sign-off scripts on the routed block
@@ -242,12 +271,17 @@ tree-report: $(FINAL_DB) $(VIEWS)/vdp_slow.spef $(VIEWS)/vdp_fast.spef
 	TREE_DB=$(FINAL_DB) TREE_CORNER=fast TREE_SPEF=$(VIEWS)/vdp_fast.spef TREE_OUT=$(FLOW_BUILD)/reports/tree_fast.txt \
 	    $(OPENROAD) scripts/clock_tree_report.tcl > $(LOGS)/tree_fast.log
 
+# Both sign-off corners run even when one fails. The flow's corner table
+# holds no typical corner, so the typical views have no report here.
 regfile-paths: $(FINAL_DB) $(VIEWS)/vdp_slow.spef $(VIEWS)/vdp_fast.spef
 	@mkdir -p $(LOGS)
-	PATHS_DB=$(FINAL_DB) PATHS_CORNER=slow PATHS_SPEF=$(VIEWS)/vdp_slow.spef PATHS_OUT=$(FLOW_BUILD)/reports/regfile_paths_slow.txt \
-	    $(OPENROAD) scripts/regfile_paths.tcl > $(LOGS)/regfile_paths_slow.log
-	PATHS_DB=$(FINAL_DB) PATHS_CORNER=fast PATHS_SPEF=$(VIEWS)/vdp_fast.spef PATHS_OUT=$(FLOW_BUILD)/reports/regfile_paths_fast.txt \
-	    $(OPENROAD) scripts/regfile_paths.tcl > $(LOGS)/regfile_paths_fast.log
+	status=0; \
+	for corner in slow fast; do \
+	    PATHS_DB=$(FINAL_DB) PATHS_CORNER=$$corner PATHS_SPEF=$(VIEWS)/vdp_$$corner.spef \
+	    PATHS_OUT=$(FLOW_BUILD)/reports/regfile_paths_$$corner.txt \
+	        $(OPENROAD) scripts/regfile_paths.tcl > $(LOGS)/regfile_paths_$$corner.log || status=1; \
+	done; \
+	exit $$status
 
 # Utilization as the specification defines it, of the placed design before
 # the tree and again of the routed block. The routed bound is the 46% target
@@ -330,6 +364,7 @@ STAGE_CHAIN := 1_synth.v: \
                9_final.odb:8_eco.odb \
                vdp.gds:9_final.odb \
                $(VIEW_CORNERS:%=views/vdp_%.lib:9_final.odb) \
+               $(foreach corner,$(VIEW_CORNERS),views/vdp_shift_$(corner).lib:views/vdp_$(corner).lib) \
                views/vdp.lef:9_final.odb
 
 $(foreach link,$(filter-out %:,$(STAGE_CHAIN)),$(eval \
