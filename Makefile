@@ -284,13 +284,13 @@ regfile-paths: $(FINAL_DB) $(VIEWS)/vdp_slow.spef $(VIEWS)/vdp_fast.spef
 	exit $$status
 
 # Utilization as the specification defines it, of the placed design before
-# the tree and again of the routed block. The routed bound is the 46% target
-# plus two points.
+# the tree and again of the routed block, against the bounds derived in its
+# section 10.1.
 utilization: $(FLOW_BUILD)/5_place.odb $(FINAL_DB)
 	@mkdir -p $(LOGS)
-	UTIL_DB=$(FLOW_BUILD)/5_place.odb UTIL_OUT=$(FLOW_BUILD)/reports/utilization_place.txt UTIL_MAX_PCT=46 \
+	UTIL_DB=$(FLOW_BUILD)/5_place.odb UTIL_OUT=$(FLOW_BUILD)/reports/utilization_place.txt UTIL_MAX_PCT=43.5 \
 	    $(OPENROAD) scripts/utilization.tcl > $(LOGS)/utilization_place.log
-	UTIL_DB=$(FINAL_DB) UTIL_OUT=$(FLOW_BUILD)/reports/utilization_final.txt UTIL_MAX_PCT=48 \
+	UTIL_DB=$(FINAL_DB) UTIL_OUT=$(FLOW_BUILD)/reports/utilization_final.txt UTIL_MAX_PCT=46.5 \
 	    $(OPENROAD) scripts/utilization.tcl > $(LOGS)/utilization_final.log
 
 # Hold buffers at the fast corner, where hold binds. None may sit on the

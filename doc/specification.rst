@@ -605,6 +605,22 @@ Core at 46%                                2,596,733 um2
 
 With the core 10 um inside the die on every side, (1.6 H - 20) (H - 20) =
 2,596,733 um2 gives H = 1,290.2 um. The die is fixed at 2,064 um by 1,290 um.
+
+The 46% holds at the point where the area was measured, after the clock
+tree and hold repair. The utilization checks of the flow are derived from it
+with the growth measured on r13 between the stages, as the table shows.
+
+=======================================  ==========  ===========  =========
+Stage                                    r13         Growth       Bound
+=======================================  ==========  ===========  =========
+Placement, before the tree               45.4%       2.6 points   43.5%
+After the tree and hold repair           48.0%       --           46.0%
+Routed, with diodes and the ECO          48.2%       0.2 points   46.5%
+=======================================  ==========  ===========  =========
+
+The placed bound is the target less the tree and hold growth, rounded up to
+half a point, and the routed bound is the target plus the routing growth,
+rounded up to half a point.
 The core snaps to 335 rows and the site grid, 2,043.84 um by 1,266.30 um
 (2,588,115 um2), which gives 46.2% for the measured area. The outline is not
 changed after RTL freeze.
