@@ -266,10 +266,13 @@ readback: $(VIEWS)/vdp.lef $(VIEW_CORNERS:%=$(VIEWS)/vdp_%.lib) $(VIEW_CORNERS:%
 
 tree-report: $(FINAL_DB) $(VIEWS)/vdp_slow.spef $(VIEWS)/vdp_fast.spef
 	@mkdir -p $(LOGS)
-	TREE_DB=$(FINAL_DB) TREE_CORNER=slow TREE_SPEF=$(VIEWS)/vdp_slow.spef TREE_OUT=$(FLOW_BUILD)/reports/tree_slow.txt \
-	    $(OPENROAD) scripts/clock_tree_report.tcl > $(LOGS)/tree_slow.log
-	TREE_DB=$(FINAL_DB) TREE_CORNER=fast TREE_SPEF=$(VIEWS)/vdp_fast.spef TREE_OUT=$(FLOW_BUILD)/reports/tree_fast.txt \
-	    $(OPENROAD) scripts/clock_tree_report.tcl > $(LOGS)/tree_fast.log
+	status=0; \
+	for corner in slow fast; do \
+	    TREE_DB=$(FINAL_DB) TREE_CORNER=$$corner TREE_SPEF=$(VIEWS)/vdp_$$corner.spef \
+	    TREE_OUT=$(FLOW_BUILD)/reports/tree_$$corner.txt \
+	        $(OPENROAD) scripts/clock_tree_report.tcl > $(LOGS)/tree_$$corner.log || status=1; \
+	done; \
+	exit $$status
 
 # Both sign-off corners run even when one fails. The flow's corner table
 # holds no typical corner, so the typical views have no report here.
@@ -288,10 +291,12 @@ regfile-paths: $(FINAL_DB) $(VIEWS)/vdp_slow.spef $(VIEWS)/vdp_fast.spef
 # section 10.1.
 utilization: $(FLOW_BUILD)/5_place.odb $(FINAL_DB)
 	@mkdir -p $(LOGS)
+	status=0; \
 	UTIL_DB=$(FLOW_BUILD)/5_place.odb UTIL_OUT=$(FLOW_BUILD)/reports/utilization_place.txt UTIL_MAX_PCT=43.5 \
-	    $(OPENROAD) scripts/utilization.tcl > $(LOGS)/utilization_place.log
+	    $(OPENROAD) scripts/utilization.tcl > $(LOGS)/utilization_place.log || status=1; \
 	UTIL_DB=$(FINAL_DB) UTIL_OUT=$(FLOW_BUILD)/reports/utilization_final.txt UTIL_MAX_PCT=46.5 \
-	    $(OPENROAD) scripts/utilization.tcl > $(LOGS)/utilization_final.log
+	    $(OPENROAD) scripts/utilization.tcl > $(LOGS)/utilization_final.log || status=1; \
+	exit $$status
 
 # Hold buffers at the fast corner, where hold binds. None may sit on the
 # register file read or forwarding paths.
