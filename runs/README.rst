@@ -27,6 +27,11 @@ r09    ec35423 / 9529a4c           clock tree      not run   not run    not run 
 r10    ec35423 / 9529a4c           global route    -0.753    -159.9     0.023 (0.006)    84        --     897,566
 r11    ec35423 / b37c3ef           sign-off        -1.175    -134.3     (-0.028)         0         open   907,289
 r12    ec35423 / b9c3b27           sign-off        -0.771    -16.18     pass             0         --     948,969
+r13    ec35423 / 0c829d1           sign-off        -0.794    -17.95     pass             0         clean  950,810
+r14    fbecce5 / 25b810e           placement       -0.527    -74.37     0.069 (0.015)    not run   --     911,754
+r15    fbecce5 / 77c0eab           placement       stopped   --         --               not run   --     --
+r16    fbecce5 / 39ac537           placement       stopped   --         --               not run   --     --
+r17    fbecce5 / 885232a           in progress     -0.560    -56.93     0.015 (-0.006)   not run   --     956,867
 =====  ==========================  ==============  ========  =========  ===============  ========  =====  ==========
 
 runs/signoff.csv holds the figures that sign-off's record check compares
@@ -48,3 +53,7 @@ last written from r12 (size and slack only).
 - r10_first_pass_channel.rst: hold repair with both corners, memory channel overflow, outline at RTL freeze
 - r11_first_routed_pass.rst: first routed GDS and whole sign-off, estimate against extraction
 - r12_heavier_repair_wires.rst: repair on heavier wires, antenna rounds, setup down to the forwarding loop
+- r13_port_buffers.rst: port buffers routed, the first make signoff end to end, main DRC decks clean
+- r14_loop_region.rst: the loop placed as a region, the second operand register copy, r15 and r16 stopped in placement
+- eco_trials.rst: the sizing ECO on r13's routed database, and the routing sequences that failed
+- readback.rst: the hand-off views read back against the block (r13)
