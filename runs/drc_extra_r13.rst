@@ -1,0 +1,48 @@
+=============================================
+DRC with the kit's extra rules on r13's GDS
+=============================================
+
+1. Setup
+========
+
+``signoff run signoff/drc_extra.toml --only drc -D flow=<r13 build> -j 2``
+on r13's GDS (with the platform's metal fill, which the flow no longer
+adds), started at 11:24 UTC beside other runs, patience 8 (eight hours a
+deck). The main sign-off of r13 ran the same GDS without the extra rules.
+
+2. Decks
+========
+
+The table gives each deck's time as KLayout logged it, and its markers.
+
+======================================  ============  ========  ============
+Deck                                    Run           Time      Markers
+======================================  ============  ========  ============
+Front end (main), tiled                 r13 sign-off  --        0
+Back end (main), tiled                  r13 sign-off  --        0
+Wells (main), tiled                     r13 sign-off  --        0
+Front end, run with the extra rules     extra         558 s     0
+Back end, run with the extra rules      extra         445 s     0
+Wells, run with the extra rules         extra         581 s     0
+Extra rules (sg13g2_maximal), flat,     extra         not       --
+one thread                                            finished
+======================================  ============  ========  ============
+
+r13's whole main DRC group took 19 minutes (1,132 s from the start of its
+sign-off run, LVS and the rest running beside it). The extra-rule deck runs
+flat on one thread; it writes no log (``log=/dev/null``) and had not
+finished after 2 hours 43 minutes, when it was stopped by hand to free the
+machine for r17. On r11 the same rules, split differently, left two decks
+unfinished after 180 minutes (latch-up LU.c and LU.c1, and one of 179 extra
+rules), while four others finished clean.
+
+3. Decision
+===========
+
+The extra rules cannot finish within a session, so ``signoff/vdp.toml``
+follows the release bar of an IHP block over 10,000 cells
+(``extra_rules = false``) with a patience of 2, which covers the main decks
+four times. The extra rules remain unchecked on every run, r11's four
+finished decks aside; ``signoff/drc_extra.toml`` keeps the run for a machine
+that can give it a day. Density is not checked in the block: it carries no
+fill, and the chip checks density over the whole die after its fill.
