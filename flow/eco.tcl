@@ -100,19 +100,15 @@ puts "eco: $changed nets changed, every signal net routed again"
 # Routing
 # -----------------------------------------------------------------------------
 
-# Rerouted nets can break the antenna rule again, so the rounds of the
-# detailed routing stage follow.
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    remove_fillers
-    repair_antennas -iterations 1 -ratio_margin 10
-    filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-    global_connect
-    detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-}
+
+# The rerouted block is checked for antennas but not repaired. On r17 the
+# routing after a round of diodes laid new tracks over the kept wires and
+# had 72,980 violations after 45 minutes of its first pass, where the whole
+# reroute before it had ended clean in 25 minutes.
 check_antennas -report_file $build/reports/eco_antenna.rpt
 
 # -----------------------------------------------------------------------------
