@@ -45,3 +45,10 @@ the dropped repair at global route had buffered on r13.
 Hold repair added 566 buffers and the shift-mode step 5. The sizing ECO
 resized 719 cells and swapped pins on 642, and the resizer read -0.582 ns
 after it, on 257 endpoints in the multiply-accumulate units.
+
+The ECO's reroute of every signal net ended with no violation in 25
+minutes, and the antenna check then found 19 nets. The routing after the
+antenna round's 25 diodes did not converge: it laid new tracks over the
+kept wires and had 72,980 violations after 45 minutes of its first pass.
+It was stopped, the antenna round was taken out of ``flow/eco.tcl``
+(733a427), and the ECO ran again from the routed database.
