@@ -31,7 +31,7 @@ r13    ec35423 / 0c829d1           sign-off        -0.794    -17.95     pass    
 r14    fbecce5 / 25b810e           placement       -0.527    -74.37     0.069 (0.015)    not run   --     911,754
 r15    fbecce5 / 77c0eab           placement       stopped   --         --               not run   --     --
 r16    fbecce5 / 39ac537           placement       stopped   --         --               not run   --     --
-r17    fbecce5 / 885232a           in progress     -0.560    -56.93     0.015 (-0.006)   not run   --     956,867
+r17    fbecce5 / 733a427           sign-off        -1.078    -203.3     (-0.247)         0         1      1,055,366
 =====  ==========================  ==============  ========  =========  ===============  ========  =====  ==========
 
 runs/signoff.csv holds the figures that sign-off's record check compares
@@ -55,5 +55,7 @@ last written from r12 (size and slack only).
 - r12_heavier_repair_wires.rst: repair on heavier wires, antenna rounds, setup down to the forwarding loop
 - r13_port_buffers.rst: port buffers routed, the first make signoff end to end, main DRC decks clean
 - r14_loop_region.rst: the loop placed as a region, the second operand register copy, r15 and r16 stopped in placement
+- r17_region_duplicate_eco.rst: the region, the second copy and the ECO routed and signed off; setup, hold and physical checks regressed
 - eco_trials.rst: the sizing ECO on r13's routed database, and the routing sequences that failed
 - readback.rst: the hand-off views read back against the block (r13)
+- drc_extra_r13.rst: the kit's extra DRC rules on r13's GDS

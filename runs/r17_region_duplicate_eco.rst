@@ -52,3 +52,51 @@ antenna round's 25 diodes did not converge: it laid new tracks over the
 kept wires and had 72,980 violations after 45 minutes of its first pass.
 It was stopped, the antenna round was taken out of ``flow/eco.tcl``
 (733a427), and the ECO ran again from the routed database.
+
+3. Sign-off
+===========
+
+After the second ECO the flow's extraction read -1.437 ns in the
+multiply-accumulate units, and sign-off then ran on the final GDS::
+
+   FAIL  slack   setup/func/slow_1p08V_125C: -1.0781 ns,
+                 u_core.g_mac[0].u_mac.e2_shift[0]/Q to u_core.g_mac[0].u_mac.e3_result[2]/D;
+                 592 of 9886 endpoints miss
+                 hold/func/fast_1p32V_m40C: -0.24724 ns,
+                 u_scratchpad.u_dma_queue.entry_wdata[131]/Q to
+                 u_core.g_e1[2].g_shift_slot.u_register.q[30]/SCD; 155 of 9883 endpoints miss
+   FAIL  electrical  slew/func/slow_1p08V_125C: 67 pins over; worst
+                 u_scratchpad.g_sram[3].u_sram.u_macro/A_BM[23] 0.9544 ns (at most 0.5952)
+                 capacitance/func/slow_1p08V_125C: 17 pins over; worst
+                 u_core.g_in[1].u_register.q[4]/Q 435.4 fF (at most 300)
+   FAIL  routing     rules/Min_Area/Metal2: 15302; Metal3: 2844; Metal4: 1084; Metal_Spacing/Metal3: 1
+   FAIL  antenna     18 nets break an antenna rule, ratio up to 223.62 (at most 200)
+   SIGNOFF FAIL vdp (not signed off): 21 passed; failed: gatesim, routing, antenna, drc,
+   slack, clocks, electrical, record
+
+The gate-level failure is only the forward case's pending row, under which
+nothing failed any more: all 24 gate-level runs passed, the forward case
+included. Bench, coverage, mutants, equivalence and the RTL comparison
+passed with the second operand register copy, and LVS and IR drop passed
+on the block without fill (cell area 1,055,366 um2, 48.0 mW on the
+workload).
+
+4. Diagnosis
+============
+
+- Setup: the loop is no longer the worst path. The multiply-accumulate
+  units lie outside the region and read their operands from the unit copy
+  inside it, and their E2 to E3 paths became the worst.
+- Slew and capacitance: the bundle registers along the north edge drive
+  the register indices into the region, and the SRAM byte masks run south
+  from it. Without the repair at global route these wires kept their
+  placement buffering, which the routed parasitics exceeded.
+- Routing, antennas and hold: the ECO routes every signal net again, and
+  the router's checker did not report the minimum-area markers that
+  sign-off found. No antenna round and no hold repair follow the reroute.
+
+5. Not checked
+==============
+
+The flow's own scripts on r17 are listed in the README once they finished.
+The extra DRC rules were not run on r17.

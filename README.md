@@ -12,73 +12,68 @@ slave on the 70 MHz control clock gives status, bank mapping and debug access.
 The block is implemented flat on IHP SG13G2 at 140 MHz (7.14 ns at the slow
 corner).
 
-![Routed layout of run r12](doc/layout_routed.png)
+![Routed layout of run r17](doc/layout_routed.png)
 
-Routed layout of run r12 (commit b9c3b27): Metal2 to TopMetal1 from the
-GDS, the six SRAMs in two rows along the south edge, the memory channel
-between them and the logic above. Drawn by `scripts/gds_image.py` (`make
-picture-routed`).
+Routed layout of run r17 (flow of commit 733a427, RTL fbecce5): Metal2 to
+TopMetal1 from the GDS, the six SRAMs in two rows along the south edge, the
+memory channel between them and the logic above. Drawn by
+`scripts/gds_image.py` (`make picture-routed`).
 
 ## Status
 
-The block is not signed off. The latest complete sign-off is that of run
-r13, the first `make THREADS=8 signoff` run end to end from a clean checkout
-(flow of commit 0c829d1, RTL ec35423, 86 minutes): SIGNOFF FAIL. Setup at
-the slow corner misses by 0.794 ns on 94 endpoints, all in the forwarding
-loop, and the forward case fails gate-level simulation. Everything else
-passes, DRC on the kit's main decks included (590 rules, no marker, 19
-minutes). The failures of its electrical, DRC and record checks were only
-pending rows under which nothing failed any more and runs/signoff.csv,
-which held r12's figures.
+The block is not signed off, and no release is declared. Two complete
+`make THREADS=8 signoff` runs exist from clean checkouts:
 
-After r13 the RTL gained a second copy of the operand registers for the
-multiply, SAD, shift and memory units, and the flow places the forwarding
-loop in one region (`flow/cluster.tcl`), buffers the register file clock gate
-enables, repairs on wires 20% heavier with 0.1 ns of margin, runs a sizing
-ECO on the routed database and carries no metal fill. Run r17 of that flow
-is in progress. The forward case's cause was found (three loads of SRAM
-words that nothing had written) and the case fixed. `signoff/pending` lists
-every miss of r13 with its figure. The table gives each target against the
-measured figure, with the run that produced it.
+- r13 (flow of 0c829d1, RTL ec35423) is the best routed database: SIGNOFF
+  FAIL on setup alone, -0.794 ns at the slow corner on 94 endpoints, all in
+  the forwarding loop, and on the forward gate-level case, whose cause was
+  found afterwards. Hold, electrical, antennas, routing, LVS, IR drop and
+  DRC on the kit's main decks pass. Its GDS still carries the platform's
+  metal fill, TopMetal2 included, so it must not be handed over.
+- r17 (flow of 733a427, RTL fbecce5) is the flow at the head of this
+  repository: SIGNOFF FAIL on setup (-1.078 ns on 592 endpoints), hold
+  (-0.247 ns, fast corner), electrical, clock slew, routing, antennas and
+  one DRC marker. It confirmed the RTL change (bench, coverage, mutants,
+  equivalence and every gate-level run, the forward case included) and the
+  flow without fill, and it regressed the physical checks, as
+  runs/r17_region_duplicate_eco.rst explains: the long wires from the north
+  registers into the loop's region lost the repair at global route, and the
+  ECO's reroute of every net left minimum-area, antenna and hold misses.
 
-| Target | Specification | Measured | Run | State |
+`signoff/pending` lists every miss of r17 with its figure and r13's where
+it differs. The table gives each target against the measured figures of
+both runs.
+
+| Target | Specification | r17 (head) | r13 (best routed) | State |
 |---|---|---|---|---|
-| Bench on RTL, 12 runs | every run passes | 12 of 12 pass | sign-off r13 | met |
-| RTL bench from random initial values | every run passes | 24 of 24 (12 cases, 2 seeds) | fbecce5 | met |
-| SAD search throughput | at most 64 cycles per candidate | 64 | sign-off r13 | met |
-| Coverage, lines and branches | 90% | pass | sign-off r13 | met |
-| Mutants, all / control | 26 of 30 / 14 of 20 | pass | sign-off r13 | met |
-| Gate-level runs, synthesized and final netlist | every run from every start | 22 of 24 (forward case fails) | sign-off r13 | open |
-| No unknown control output after reset (Icarus) | 0 failures | 21 passed, 0 failed | r13 | met |
-| Scan shift through every chain, final netlist | every chain passes | 8 of 8 (553 to 554 flip-flops) | r13 | met |
-| Cell count | about 32,000 (limit 64,000) | 90,937 synthesized, with buffers | sign-off r13 | above estimate |
-| Outline | 1.6:1 at 46%, 2,064 x 1,290 um | die area and aspect goals pass | sign-off r13 | met |
-| Utilization, routed | 46%, bound 46.5% | 48.21% | r13 | open |
-| Global route overflow | 0 | 0 | r13 | met |
-| Detailed route violations | 0 | 0 | r13 | met |
-| Clock skew / insertion, slow | 0.6 ns / 2.7 ns | 0.346 / 2.083 ns | r13 | met |
-| Clock skew / insertion, fast | 0.6 ns / 2.7 ns | 0.158 / 0.899 ns | r13 | met |
-| Setup, slow corner, sign-off | no violation | -0.794 ns, 94 endpoints, TNS -17.95 ns | sign-off r13 | open |
-| Hold, both modes, every corner, sign-off | no violation | pass | sign-off r13 | met |
-| Register file read, setup / hold, slow | positive | +0.781 / +1.617 ns | r13 | met |
-| Forwarding, setup / hold, slow | positive | -0.794 / +1.367 ns | r13 | open |
-| Hold buffers on read or forwarding paths | none | 0 of 452 | r13 | met |
-| Slew, capacitance, fanout, port buffers | kit limits, fanout 8, a buffer at every port | pass | sign-off r13 | met |
-| Antennas | none | pass | sign-off r13 | met |
-| Static IR drop | 3% per rail | pass (VDD 0.049%, VSS 0.071%) | sign-off r13 | met |
-| LVS | clean | pass (SRAMs as black boxes) | sign-off r13 | met |
-| DRC, main decks | clean | no marker (590 rules) | sign-off r13 | met |
-| DRC, extra rules | clean | run apart (`signoff/drc_extra.toml`), see below | r13 | open |
-| Equivalence, crossings | pass | pass | sign-off r13 | met |
+| Bench on RTL, 12 runs | every run passes | 12 of 12 | 12 of 12 | met |
+| RTL bench from random initial values | every run passes | 24 of 24 | -- | met |
+| SAD search throughput | at most 64 cycles per candidate | 64 | 64 | met |
+| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | pass | pass | met |
+| Equivalence, RTL against netlist | pass | pass | pass | met |
+| Gate-level runs, synthesized and final netlist | every run from every start | 24 of 24 | 22 of 24 | met on r17 |
+| Scan shift through every chain, final netlist | every chain passes | see runs/ | 8 of 8 | met on r13 |
+| Cell count | about 32,000 (limit 64,000) | 90,827 synthesized | 90,937 | above estimate |
+| Outline | 1.6:1, 2,064 x 1,290 um | goals pass | goals pass | met |
+| Utilization, routed | 46%, bound 46.5% | 52.3% | 48.21% | open |
+| Clock skew / insertion, slow | 0.6 / 2.7 ns | see runs/ | 0.346 / 2.083 ns | met on r13 |
+| Setup, slow corner | no violation | -1.078 ns, 592 endpoints | -0.794 ns, 94 endpoints | open |
+| Hold, both modes, every corner | no violation | -0.247 ns, 155 endpoints | pass | open |
+| Slew, capacitance, fanout, port buffers | kit limits, fanout 8, buffered ports | 67 slew and 17 capacitance pins over | pass | open |
+| Clock slew | 150 ps | 43 pins over (typical) | pass | open |
+| Routing and antennas | clean | 19,232 markers; 18 antenna nets | clean | open |
+| Hold buffers on read or forwarding paths | none | see runs/ | 0 of 452 | met on r13 |
+| Static IR drop | 3% per rail | pass | pass | met |
+| LVS | clean | pass | pass | met |
+| DRC, main decks | clean | 1 marker (M3.b) | clean | open |
+| DRC, extra rules | clean | not run | not finished after 2 h 43 min | open |
+| Crossings | pass | pass | pass | met |
 
 The main sign-off leaves the kit's extra rules out (`extra_rules = false`),
-as at a release of a block over 10,000 cells. On r11 two of their flat
-single-core decks (latch-up LU.c and LU.c1, and one of 179 extra rules) had
-not finished after 180 minutes. On r13 they run apart from
-`signoff/drc_extra.toml`; their time is in runs/. The block carries no
-metal fill from r17 on: the chip fills the die and checks density, and
-TopMetal2 is left to it. r13 still carried the platform's fill, TopMetal2
-included, so its GDS must not be handed over.
+as at a release of a block over 10,000 cells, because their flat deck does
+not finish within a session (runs/drc_extra_r13.rst). Their three split
+decks ran clean on r13. The block carries no metal fill from r17 on: the
+chip fills the die and checks density, and TopMetal2 is left to it.
 
 ## Running
 
@@ -90,7 +85,9 @@ initial values, synthesis through placement with the floorplan and scan
 check, the early sign-off on the placed database and the scan shift
 simulation. It took 19 minutes on a shared machine before the random-start
 bench joined it. Every recorded figure uses 8 threads, because placements at
-other counts differ.
+other counts differ. With the head flow the floorplan check of `ci-flow`
+fails: the placed utilization is 48.4%, outside its 42% to 46% window, and
+the miss is listed in `signoff/pending`.
 
 Single stages are `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`,
 `groute`, `route`, `eco` and `gds`; each saves a database under
@@ -144,28 +141,32 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
 
 ## Known weaknesses
 
-- The forwarding loop through the operand registers sets the clock, as the
-  architecture expects, and still misses after routing (-0.794 ns on r13).
-  Its worst path has 29 stages, eight of them repair buffers. Placing the
-  loop as one region brought it from -0.692 to -0.382 ns at placement on the
-  same netlist (runs/r14_loop_region.rst); whether that holds after routing
-  is measured by r17.
+- Setup at the slow corner misses on both routed runs. On r13 the miss is
+  the forwarding loop (-0.794 ns), whose worst path has 29 stages, eight of
+  them repair buffers. Placing the loop as one region brought it from
+  -0.692 to -0.405 ns at placement on r17 (runs/r14_loop_region.rst), but
+  the multiply-accumulate paths and the wires from the north bundle
+  registers into the region then became the worst, and r17 missed by
+  1.078 ns after routing.
+- The head flow regressed the physical checks against r13
+  (runs/r17_region_duplicate_eco.rst): the repair inside incremental global routing was dropped after it ran for
+  over 30 minutes with the region, and the long wires it used to buffer
+  broke the slew and capacitance limits; the ECO's reroute of every net
+  left minimum-area markers, 18 antenna nets and hold misses, and its
+  antenna round did not converge. The next run should restore a repair on
+  routed parasitics, repair hold after the ECO, and route only the changed
+  nets once the router's DRT-1010 on its own off-grid jogs is avoided.
 - The timing ECO on the routed database sizes cells and swaps pins with
-  extracted parasitics and then routes every signal net again along the
-  global route guides. Routing only the changed nets in a new session
-  failed (DRT-1010 on the router's own off-grid jogs at SRAM and port pins,
-  then hundreds of thousands of violations), so each ECO costs a whole
-  detailed route. On r13's database the resizer read -0.716 ns after sizing, from -0.787 ns (runs/eco_trials.rst).
-- The repair inside incremental global routing was dropped after it ran for
-  over 30 minutes on r17; long wires are repaired at placement and after the
-  tree only.
-- Utilization after routing is 48.21% (r13) against the 46% target, and the
-  region and the second operand register copy add more on r17.
+  extracted parasitics, then routes every signal net again along the global
+  route guides. Routing only the changed nets failed in a new session
+  (runs/eco_trials.rst).
+- Utilization after routing is 52.3% (r17) and 48.21% (r13) against the 46%
+  target; the tree stage's setup repair adds 6 to 8% of area on both.
 - The cell count is well above the 32,000-cell estimate, mainly from the
-  flip-flops of the DMA queues and crossing stages.
-- The scan chains hold 553 or 554 flip-flops each, above the planned 400.
-  The scan shift simulation checks chain length and polarity, not the order
-  of flip-flops inside a chain.
+  flip-flops of the DMA queues and crossing stages, and the scan chains hold
+  about 586 flip-flops each on r17, above the planned 400. The scan shift
+  simulation checks chain length and polarity, not the order of flip-flops
+  inside a chain.
 - The flow leaves `scan_en` and `scan_mode` free during repair so that their
   trees are buffered; sign-off holds them by case analysis in each mode. The
   flow's own reports therefore list `scan_en` to clock gate paths that
@@ -175,3 +176,4 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
   the stricter antenna deck that would show the rest has not been run.
 - The register file path report covers the slow and fast corners only; the
   flow's corner table has no typical corner.
+- The kit's extra DRC rules have not been run to completion on any GDS.
