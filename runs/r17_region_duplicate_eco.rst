@@ -95,8 +95,22 @@ workload).
   the router's checker did not report the minimum-area markers that
   sign-off found. No antenna round and no hold repair follow the reroute.
 
-5. Not checked
+5. Own scripts
 ==============
 
-The flow's own scripts on r17 are listed in the README once they finished.
-The extra DRC rules were not run on r17.
+==========================================  ===============  ===============
+Figure                                      Slow             Fast
+==========================================  ===============  ===============
+Clock skew, registers and SRAMs             0.939 ns, fail   0.587 ns
+Insertion delay                             3.274 ns, fail   1.545 ns
+Register file read, setup                   +0.648 ns        --
+Forwarding, setup                           -0.942 ns, fail  --
+Hold buffers on read or forwarding paths    --               0 of 665
+Utilization, routed (bound 46.5%)           52.25%, fail
+Scan shift, final netlist                   8 of 8 chains
+Four-state check, RTL bench from random     21 of 21, 24 of 24
+==========================================  ===============  ===============
+
+The tree figures grew against r13 (0.346 and 2.083 ns) because the ECO
+routed the clock nets again as well. The extra DRC rules were not run on
+r17, and ``make readback`` was not run on its views.

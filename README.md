@@ -42,7 +42,11 @@ The block is not signed off, and no release is declared. Two complete
 
 `signoff/pending` lists every miss of r17 with its figure and r13's where
 it differs. The table gives each target against the measured figures of
-both runs.
+both runs. `signoff run signoff/vdp.toml --release` on r17's build ended
+SIGNOFF FAIL with the same failures, and runs/signoff.csv was written from
+r17 by `--record`. doc/layout_loop.png marks the loop's cells on r17 (ALUs
+orange, forwarding muxes purple, operand registers red, register file
+green).
 
 | Target | Specification | r17 (head) | r13 (best routed) | State |
 |---|---|---|---|---|
@@ -52,17 +56,18 @@ both runs.
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | pass | pass | met |
 | Equivalence, RTL against netlist | pass | pass | pass | met |
 | Gate-level runs, synthesized and final netlist | every run from every start | 24 of 24 | 22 of 24 | met on r17 |
-| Scan shift through every chain, final netlist | every chain passes | see runs/ | 8 of 8 | met on r13 |
+| Scan shift through every chain, final netlist | every chain passes | 8 of 8 (585 to 586 flip-flops) | 8 of 8 | met |
 | Cell count | about 32,000 (limit 64,000) | 90,827 synthesized | 90,937 | above estimate |
 | Outline | 1.6:1, 2,064 x 1,290 um | goals pass | goals pass | met |
 | Utilization, routed | 46%, bound 46.5% | 52.3% | 48.21% | open |
-| Clock skew / insertion, slow | 0.6 / 2.7 ns | see runs/ | 0.346 / 2.083 ns | met on r13 |
+| Clock skew / insertion, slow | 0.6 / 2.7 ns | 0.939 / 3.274 ns | 0.346 / 2.083 ns | open |
 | Setup, slow corner | no violation | -1.078 ns, 592 endpoints | -0.794 ns, 94 endpoints | open |
+| Forwarding / register file read, slow setup | positive | -0.942 / +0.648 ns | -0.794 / +0.781 ns | open |
 | Hold, both modes, every corner | no violation | -0.247 ns, 155 endpoints | pass | open |
 | Slew, capacitance, fanout, port buffers | kit limits, fanout 8, buffered ports | 67 slew and 17 capacitance pins over | pass | open |
 | Clock slew | 150 ps | 43 pins over (typical) | pass | open |
 | Routing and antennas | clean | 19,232 markers; 18 antenna nets | clean | open |
-| Hold buffers on read or forwarding paths | none | see runs/ | 0 of 452 | met on r13 |
+| Hold buffers on read or forwarding paths | none | 0 of 665 | 0 of 452 | met |
 | Static IR drop | 3% per rail | pass | pass | met |
 | LVS | clean | pass | pass | met |
 | DRC, main decks | clean | 1 marker (M3.b) | clean | open |
