@@ -113,7 +113,7 @@ $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_route.odb $(STAMPS)/8_eco.odb.hash
 	$(call stage,eco)
 $(STAMPS)/8_eco.odb.hash: private reads := flow/eco.tcl $(SETUP)
 
-$(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_eco.odb $(STAMPS)/9_final.odb.hash
+$(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_route.odb $(STAMPS)/9_final.odb.hash
 	$(call stage,finish)
 $(STAMPS)/9_final.odb.hash: private reads := flow/finish.tcl $(SETUP)
 
@@ -366,7 +366,7 @@ STAGE_CHAIN := 1_synth.v: \
                7_groute.odb:6_cts.odb \
                8_route.odb:7_groute.odb \
                8_eco.odb:8_route.odb \
-               9_final.odb:8_eco.odb \
+               9_final.odb:8_route.odb \
                vdp.gds:9_final.odb \
                $(VIEW_CORNERS:%=views/vdp_%.lib:9_final.odb) \
                $(foreach corner,$(VIEW_CORNERS),views/vdp_shift_$(corner).lib:views/vdp_$(corner).lib) \

@@ -76,15 +76,28 @@ set_placement_padding -global -left 0 -right 0
 
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 
-# No repair runs on the routed parasitics. The placement estimate misses the detours of long nets. On r10 the store
+# -----------------------------------------------------------------------------
+# Long wires on routed parasitics
+# -----------------------------------------------------------------------------
+
+# The placement estimate misses the detours of long nets. On r10 the store
 # data from the operand registers to the east SRAMs came out 0.75 ns short
-# at global route, on a 0.19 pF wire driven by an a21oi_2, and r11 to r13
-# buffered such wires here with the routed parasitics inside incremental
-# routing. On r17 that incremental routing of 98 repair buffers was still
-# ripping up and rerouting after 30 minutes, against 2.5 minutes for the
-# whole stage on r13. The repair is therefore left out: the long operand
-# wires now stay inside the loop's region, and the placement and tree
-# stages repair on wires 20% heavier with 20% slew and capacitance margins.
+# at global route, on a 0.19 pF wire driven by an a21oi_2. Such wires are
+# buffered here with the routed parasitics; without this step (r17) sign-off
+# found slew up to 0.954 ns on SRAM byte-mask pins and 435 fF on bundle
+# register outputs. On r17, with the loop's placement region, the
+# incremental routing of this step was still rerouting after 30 minutes; on
+# r13, without the region, the whole stage took 2.5 minutes. Setup is not
+# repaired here: inside incremental routing repair_timing stopped with
+# GRT-0229 (an edge usage of 65535, r11), and a repair of every endpoint had
+# not finished its first pass after 15 minutes (r10).
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 
 # -----------------------------------------------------------------------------
 # Antennas and fill

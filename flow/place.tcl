@@ -9,7 +9,11 @@ load_stage 4_pdn
 # Global placement
 # -----------------------------------------------------------------------------
 
-source flow/cluster.tcl
+# No placement region: a region for the forwarding loop, the register file
+# and the operand registers (r14 to r17) pulled the units' operand wires out
+# of it, raised the wire length at the second timing-driven pass from 3.4 to
+# 5.1 m, and brought 166 long wires and 95,000 um2 more repair buffers (r17
+# against r13). Its loop slack at placement was no better than without it.
 
 # Timing-driven placement runs repair_design inside, and its rebuffering
 # stopped with RSZ-2008 (wire step options empty) on the outputs of
@@ -24,7 +28,6 @@ if {[llength $held_nets] < 12} {
 set_dont_touch $held_nets
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 unset_dont_touch $held_nets
-remove_cluster
 
 # -----------------------------------------------------------------------------
 # Scan chains
@@ -37,11 +40,14 @@ source flow/scan_stitch.tcl
 # -----------------------------------------------------------------------------
 
 # Synthesis leaves one tie cell of each kind for the whole block, driving
-# hundreds of pins, and no repair step buffers a constant. Each load gets a
-# tie cell of its own beside it.
+# hundreds of pins, and no repair step buffers a constant. Most loads are the
+# reset pins of registers without a reset, since every scan flop of the kit
+# has one. A tie cell of its own for each load took 2,354 cells and
+# 17,084 um2 (r17); each tie cell now serves up to the fanout limit of
+# nearby loads.
 foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
     set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-    repair_tie_fanout -separation 5 $library/$cell/$port
+    repair_tie_fanout -separation 5 -max_fanout 8 $library/$cell/$port
 }
 
 # -----------------------------------------------------------------------------
