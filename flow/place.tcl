@@ -42,13 +42,13 @@ source flow/scan_stitch.tcl
 # Synthesis leaves one tie cell of each kind for the whole block, driving
 # hundreds of pins, and no repair step buffers a constant. Most loads are the
 # reset pins of registers without a reset, since every scan flop of the kit
-# has one. A tie cell of its own for each load took 2,354 cells and
-# 17,084 um2 (r17); each tie cell now serves up to the fanout limit of
-# nearby loads.
-foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
-    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-    repair_tie_fanout -separation 5 -max_fanout 8 $library/$cell/$port
-}
+# has one. repair_tie_fanout gave each load a cell of its own, 2,354 cells
+# and 17,084 um2 (r17), and its -max_fanout option did not change that
+# (r18). Each tie cell now serves up to eight loads within 25 um, which took
+# 11,600 um2 off the placed r18 database in a trial.
+source flow/tie_cells.tcl
+share_tie_cells sg13g2_tielo L_LO
+share_tie_cells sg13g2_tiehi L_HI
 
 # -----------------------------------------------------------------------------
 # Port buffers
