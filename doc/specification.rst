@@ -615,7 +615,7 @@ Stage                                    r13         Growth       Bound
 =======================================  ==========  ===========  =========
 Placement, before the tree               45.4%       2.6 points   43.5%
 After the tree and hold repair           48.0%       --           46.0%
-Routed, with diodes and the ECO          48.2%       0.2 points   46.5%
+Routed, with diodes                      48.2%       0.2 points   46.5%
 =======================================  ==========  ===========  =========
 
 The placed bound is the target less the tree and hold growth, rounded up to
@@ -675,12 +675,12 @@ Each slot's operand registers exist twice. The ALU copy drives the slot's
 ALU alone, and the unit copy drives the multiplier and SAD unit (slots 0 and
 1) or the shifter, the memory address and the store data (slots 2 and 3).
 Both load the same forwarding mux output, so they hold the same value in
-every cycle. The cluster is a placement region that holds both copies, the
+every cycle. Timing-driven global placement forms the cluster; the flow
+sets no region for it. A placement region that held both copies, the
 register file and every gate between a register file entry or a result
-register and an operand register input. The region is sized so that these
-cells take 36% of it, because global placement counts the cell padding and
-the pin density on top of their area, and it is dropped once global
-placement ends.
+register and an operand register input was tried on r14 to r17: it drew the
+units' operand wires out of the region, raised the wire length by half and
+added 95,000 um2 of repair buffers, with no better loop slack at placement.
 
 10.5 Pins
 ---------
