@@ -15,15 +15,19 @@ load_stage 4_pdn
 # 5.1 m, and brought 166 long wires and 95,000 um2 more repair buffers (r17
 # against r13). Its loop slack at placement was no better than without it.
 
-# Timing-driven placement runs repair_design inside. With the loop's region
-# its rebuffering stopped with RSZ-2008 (wire step options empty) on the
-# outputs of u_scratchpad.e3_sram5[1] (r15) and e3_sram5[0] (r16), and the
-# E3 aligner selects were then held out of that repair (r17, r18). Held, the
-# selects were buffered only after placement with buf_1 fanout cells far
-# from their loads, and their paths into the operand registers were the
-# worst at sign-off on r18 (-1.026 ns on 50 endpoints, against -0.484 ns in
-# the loop). Without the region nothing is held, as on r13.
+# Timing-driven placement runs repair_design inside, and its rebuffering
+# stopped with RSZ-2008 (wire step options empty) on the outputs of
+# u_scratchpad.e3_sram5[1] (r15) and, with that net held, of e3_sram5[0]
+# (r16). The E3 select flops of the load aligner (window, bank, byte and
+# SRAM 5) are therefore held out of that repair and repaired after placement.
+set held_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_scratchpad.e3_*] \
+                   -filter "direction == output"]]
+if {[llength $held_nets] < 12} {
+    error "found [llength $held_nets] output nets of the E3 aligner selects, expected 12 or more"
+}
+set_dont_touch $held_nets
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+unset_dont_touch $held_nets
 
 # -----------------------------------------------------------------------------
 # Scan chains
