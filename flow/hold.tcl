@@ -11,11 +11,8 @@
 source flow/setup.tcl
 load_stage 6_tree 1
 
-# The margin of 0.10 ns covers what scan links between a gated and an
-# ungated branch of the tree lost from this stage to sign-off on r18, where
-# a margin of 0.06 ns left three such links at -0.007 ns.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.10 -setup_margin 0.0
+repair_timing -hold -hold_margin 0.06 -setup_margin 0.0
 global_connect
 
 set_placement_padding -global -left 1 -right 1

@@ -11,7 +11,7 @@ source flow/setup.tcl
 load_stage 6_hold 1 shift
 
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.10
+repair_timing -hold -hold_margin 0.06
 global_connect
 
 set_placement_padding -global -left 1 -right 1

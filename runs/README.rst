@@ -32,11 +32,12 @@ r14    fbecce5 / 25b810e           placement       -0.527    -74.37     0.069 (0
 r15    fbecce5 / 77c0eab           placement       stopped   --         --               not run   --     --
 r16    fbecce5 / 39ac537           placement       stopped   --         --               not run   --     --
 r17    fbecce5 / 733a427           sign-off        -1.078    -203.3     (-0.247)         0         1      1,055,366
+r18    fbecce5 / 6e62c96           sign-off        -1.026    -75.74     (-0.007)         0         clean  967,717
+r19    fbecce5 / effeee4           global route    stopped   --         --               10        --     --
 =====  ==========================  ==============  ========  =========  ===============  ========  =====  ==========
 
 runs/signoff.csv holds the figures that sign-off's record check compares
-against. It is written by ``signoff run signoff/vdp.toml --record`` and was
-last written from r12 (size and slack only).
+against. It is written by ``signoff run signoff/vdp.toml --record``.
 
 2. Records
 ==========
@@ -57,5 +58,7 @@ last written from r12 (size and slack only).
 - r14_loop_region.rst: the loop placed as a region, the second operand register copy, r15 and r16 stopped in placement
 - r17_region_duplicate_eco.rst: the region, the second copy and the ECO routed and signed off; setup, hold and physical checks regressed
 - eco_trials.rst: the sizing ECO on r13's routed database, and the routing sequences that failed
+- r18_no_region_shared_ties.rst: the loop without a region, shared tie cells and the repair at global route back; routing, antennas, clocks and DRC clean again
+- r19_e3_selects_hold_margin.rst: the E3 aligner selects repaired inside placement; placed at 46.03% and stopped at global route
 - readback.rst: the hand-off views read back against the block (r13)
 - drc_extra_r13.rst: the kit's extra DRC rules on r13's GDS
