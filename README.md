@@ -12,73 +12,93 @@ slave on the 70 MHz control clock gives status, bank mapping and debug access.
 The block is implemented flat on IHP SG13G2 at 140 MHz (7.14 ns at the slow
 corner).
 
-![Routed layout of run r17](doc/layout_routed.png)
+![Routed layout of run r18](doc/layout_routed.png)
 
-Routed layout of run r17 (flow of commit 733a427, RTL fbecce5): Metal2 to
+Routed layout of run r18 (flow of commit 6e62c96, RTL fbecce5): Metal2 to
 TopMetal1 from the GDS, the six SRAMs in two rows along the south edge, the
 memory channel between them and the logic above. Drawn by
 `scripts/gds_image.py` (`make picture-routed`).
 
 ## Status
 
-The block is not signed off, and no release is declared. Two complete
-`make THREADS=8 signoff` runs exist from clean checkouts:
+Release 1.0 is this commit. It is not signed off. Its run is r18,
+`make THREADS=8 signoff` in a clean checkout of 6e62c96, whose flow,
+constraints, RTL and scripts are those of this commit (the two differ only
+in documents, records and `signoff/pending`). Synthesis, floorplan, scan
+replacement and the grid of that run were built in the same folder at
+836229f, whose inputs to those stages are the same (runs/r18_no_region_shared_ties.rst).
 
-- r13 (flow of 0c829d1, RTL ec35423) is the best routed database: SIGNOFF
-  FAIL on setup alone, -0.794 ns at the slow corner on 94 endpoints, all in
-  the forwarding loop, and on the forward gate-level case, whose cause was
-  found afterwards. Hold, electrical, antennas, routing, LVS, IR drop and
-  DRC on the kit's main decks pass. Its GDS still carries the platform's
-  metal fill, TopMetal2 included, so it must not be handed over.
-- r17 (flow of 733a427, RTL fbecce5) is the flow at the head of this
-  repository: SIGNOFF FAIL on setup (-1.078 ns on 592 endpoints), hold
-  (-0.247 ns, fast corner), electrical, clock slew, routing, antennas and
-  one DRC marker. It confirmed the RTL change (bench, coverage, mutants,
-  equivalence and every gate-level run, the forward case included) and the
-  flow without fill, and it regressed the physical checks, as
-  runs/r17_region_duplicate_eco.rst explains: the long wires from the north
-  registers into the loop's region lost the repair at global route, and the
-  ECO's reroute of every net left minimum-area, antenna and hold misses.
+| Sign-off run on r18's build | Verdict |
+|---|---|
+| `make THREADS=8 signoff` (pending list of r17) | SIGNOFF FAIL: only on the pending rows of r17 that nothing failed under any more, and on the record of r17 |
+| `signoff run signoff/vdp.toml --record`, this pending list | SIGNOFF OPEN: 27 passed; open: slack, electrical |
+| `signoff run signoff/vdp.toml --release` | RELEASE_VERDICT |
 
-`signoff/pending` lists every miss of r17 with its figure and r13's where
-it differs. The table gives each target against the measured figures of
-both runs. `signoff run signoff/vdp.toml --release` on r17's build ended
-SIGNOFF FAIL with the same failures, and runs/signoff.csv was written from
-r17 by `--record`. doc/layout_loop.png marks the loop's cells on r17 (ALUs
-orange, forwarding muxes purple, operand registers red, register file
-green).
+What remains open, each with its row in `signoff/pending`:
 
-| Target | Specification | r17 (head) | r13 (best routed) | State |
+- Setup at the slow corner, -1.026 ns on 370 of 9,886 endpoints. The worst
+  paths start at the E3 aligner selects, which the flow holds out of the
+  repair inside timing-driven placement (-1.026 ns, 50 endpoints), then the
+  bundle registers into the operand registers (-0.630 ns) and the
+  forwarding loop (-0.484 ns, against -0.794 ns on r13).
+- Hold at the fast corner, -0.007 ns on three scan links from the multiply
+  units' gated E2 registers to ungated registers.
+- Slew at the slow corner, 0.605 ns on one SRAM address pin (limit 0.595).
+- The forwarding class of the register file path report (-1.026 ns) and
+  utilization after routing (48.86% against the derived bound of 46.5%).
+
+Everything else passes on r18: bench, coverage, mutants, equivalence, all
+24 gate-level runs, crossings, clock tree and port skew, routing, antennas,
+LVS, static IR drop and the kit's main DRC decks. Chip integration takes the
+block from r18's database (doc/integration.rst), knowing that it is not
+signed off.
+
+Two more runs on the same netlist decided what this flow leaves out:
+r19 repaired the E3 selects inside placement, which placed at 46.03%, over
+the floorplan check, and overflowed at global route in the memory channel
+(runs/r19_e3_selects_hold_margin.rst); r20 took r18's placement with a hold
+margin of 0.10 ns and still missed hold on the same links (-0.012 ns), with
+setup at -0.789 ns and two clock pins at 163 ps of slew
+(runs/r20_hold_margin.rst).
+
+The table gives each target against r18, with r13, the best routed run
+before it.
+
+| Target | Specification | r18 (release) | r13 | State |
 |---|---|---|---|---|
 | Bench on RTL, 12 runs | every run passes | 12 of 12 | 12 of 12 | met |
 | RTL bench from random initial values | every run passes | 24 of 24 | -- | met |
 | SAD search throughput | at most 64 cycles per candidate | 64 | 64 | met |
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | pass | pass | met |
 | Equivalence, RTL against netlist | pass | pass | pass | met |
-| Gate-level runs, synthesized and final netlist | every run from every start | 24 of 24 | 22 of 24 | met on r17 |
+| Gate-level runs, synthesized and final netlist | every run from every start | 24 of 24 | 22 of 24 | met |
 | Scan shift through every chain, final netlist | every chain passes | 8 of 8 (585 to 586 flip-flops) | 8 of 8 | met |
-| Cell count | about 32,000 (limit 64,000) | 90,827 synthesized | 90,937 | above estimate |
+| Cell count | about 32,000 (limit 64,000) | 90,827 synthesized, 62,265 placed | 90,937 | above estimate |
 | Outline | 1.6:1, 2,064 x 1,290 um | goals pass | goals pass | met |
-| Utilization, routed | 46%, bound 46.5% | 52.3% | 48.21% | open |
-| Clock skew / insertion, slow | 0.6 / 2.7 ns | 0.939 / 3.274 ns | 0.346 / 2.083 ns | open |
-| Setup, slow corner | no violation | -1.078 ns, 592 endpoints | -0.794 ns, 94 endpoints | open |
-| Forwarding / register file read, slow setup | positive | -0.942 / +0.648 ns | -0.794 / +0.781 ns | open |
-| Hold, both modes, every corner | no violation | -0.247 ns, 155 endpoints | pass | open |
-| Slew, capacitance, fanout, port buffers | kit limits, fanout 8, buffered ports | 67 slew and 17 capacitance pins over | pass | open |
-| Clock slew | 150 ps | 43 pins over (typical) | pass | open |
-| Routing and antennas | clean | 19,232 markers; 18 antenna nets | clean | open |
-| Hold buffers on read or forwarding paths | none | 0 of 665 | 0 of 452 | met |
-| Static IR drop | 3% per rail | pass | pass | met |
+| Utilization, placed (floorplan check) | at most 46% | 45.8% | 45.4% | met |
+| Utilization, routed | 46%, bound 46.5% | 48.86% | 48.21% | open |
+| Clock skew / insertion, slow | 0.6 / 2.7 ns | 0.522 / 2.282 ns | 0.346 / 2.083 ns | met |
+| Setup, slow corner | no violation | -1.026 ns, 370 endpoints | -0.794 ns, 94 endpoints | open |
+| Forwarding / register file read, slow setup | positive | -1.026 / +1.085 ns | -0.794 / +0.781 ns | open |
+| Hold, both modes, every corner | no violation | -0.007 ns, 3 endpoints | pass | open |
+| Slew, capacitance, fanout, port buffers | kit limits, fanout 8, buffered ports | 1 slew pin over (0.605 ns) | pass | open |
+| Clock slew | 150 ps | 112 ps | 96 ps | met |
+| Routing and antennas | clean | clean | clean | met |
+| Hold buffers on read or forwarding paths | none | 0 of 507 | 0 of 452 | met |
+| Static IR drop | 3% per rail | 0.055% | pass | met |
+| Power, sustained workload, typical | -- | 44.43 mW | 42.19 mW | -- |
 | LVS | clean | pass | pass | met |
-| DRC, main decks | clean | 1 marker (M3.b) | clean | open |
+| DRC, main decks | clean | clean (590 rules) | clean | met |
 | DRC, extra rules | clean | not run | not finished after 2 h 43 min | open |
 | Crossings | pass | pass | pass | met |
 
 The main sign-off leaves the kit's extra rules out (`extra_rules = false`),
 as at a release of a block over 10,000 cells, because their flat deck does
 not finish within a session (runs/drc_extra_r13.rst). Their three split
-decks ran clean on r13. The block carries no metal fill from r17 on: the
-chip fills the die and checks density, and TopMetal2 is left to it.
+decks ran clean on r13. The block carries no metal fill: the chip fills the
+die and checks density, and TopMetal2 is left to it. Figures in this table
+are from sign-off of r18 and the project's scripts on its build; r13's are
+from runs/r13_port_buffers.rst.
 
 ## Running
 
@@ -88,19 +108,18 @@ by side (the flow at 8 threads, the bench at 4 jobs), each with a log in
 coverage and mutants, the four-state check, the RTL bench from random
 initial values, synthesis through placement with the floorplan and scan
 check, the early sign-off on the placed database and the scan shift
-simulation. It took 19 minutes on a shared machine before the random-start
-bench joined it. Every recorded figure uses 8 threads, because placements at
-other counts differ. With the head flow the floorplan check of `ci-flow`
-fails: the placed utilization is 48.4%, outside its 42% to 46% window, and
-the miss is listed in `signoff/pending`.
+simulation. It took 21 minutes on a shared machine. Every recorded figure
+uses 8 threads, because placements at other counts differ.
 
 Single stages are `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`,
-`groute`, `route`, `eco` and `gds`; each saves a database under
+`groute`, `route` and `gds`; each saves a database under
 `build/flow/`. A stamp beside each output (`build/flow/stamps/`) holds the
 hashes of the scripts, constraints and settings that it was built from and of
 its input stage, so a stage is redone only when the content of an input
 changed, not its date, and a build folder restored into a new checkout is
-reused. `make adopt-stamps` stamps a build made before the stamps.
+reused. `make adopt-stamps` stamps a build made before the stamps. `make eco` runs
+the sizing ECO on the routed database (`flow/eco.tcl`), which is not part of
+the main line (runs/r17_region_duplicate_eco.rst).
 
 `make views` writes the hand-off views from the final database: the LEF
 abstract, the scan-inserted netlist with its chain file, and for each corner
@@ -118,7 +137,8 @@ paths (`scripts/regfile_paths.tcl`), the hold buffers
 (`scripts/hold_buffers.tcl`), the forwarding loop report
 (`scripts/loop_report.tcl`) and utilization (`scripts/utilization.tcl`),
 each at both corners where timing is involved. Every script runs even when
-one fails. It took 86 minutes on r13. `signoff run signoff/drc_extra.toml
+one fails. It took 86 minutes on r13 and, from placement, 85 minutes on
+r18. `signoff run signoff/drc_extra.toml
 --only drc` runs the kit's extra DRC rules on their own. The block is flat,
 so no timing across a hierarchy is run. `make cases` regenerates the test
 cases from the model.
@@ -146,30 +166,34 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
 
 ## Known weaknesses
 
-- Setup at the slow corner misses on both routed runs. On r13 the miss is
-  the forwarding loop (-0.794 ns), whose worst path has 29 stages, eight of
-  them repair buffers. Placing the loop as one region brought it from
-  -0.692 to -0.405 ns at placement on r17 (runs/r14_loop_region.rst), but
-  the multiply-accumulate paths and the wires from the north bundle
-  registers into the region then became the worst, and r17 missed by
-  1.078 ns after routing.
-- The head flow regressed the physical checks against r13
-  (runs/r17_region_duplicate_eco.rst): the repair inside incremental global routing was dropped after it ran for
-  over 30 minutes with the region, and the long wires it used to buffer
-  broke the slew and capacitance limits; the ECO's reroute of every net
-  left minimum-area markers, 18 antenna nets and hold misses, and its
-  antenna round did not converge. The next run should restore a repair on
-  routed parasitics, repair hold after the ECO, and route only the changed
-  nets once the router's DRT-1010 on its own off-grid jogs is avoided.
-- The timing ECO on the routed database sizes cells and swaps pins with
-  extracted parasitics, then routes every signal net again along the global
-  route guides. Routing only the changed nets failed in a new session
-  (runs/eco_trials.rst).
-- Utilization after routing is 52.3% (r17) and 48.21% (r13) against the 46%
-  target; the tree stage's setup repair adds 6 to 8% of area on both.
+- Setup at the slow corner misses on every routed run. The second copy of
+  the operand registers took the forwarding loop from -0.794 ns (r13) to
+  -0.484 ns (r18). The worst paths now start at the E3 aligner selects,
+  which the flow holds out of the repair inside timing-driven placement
+  since that repair stopped with RSZ-2008 on them in r15 and r16. Repaired
+  there (r19), they placed 0.22 points higher and overflowed global
+  routing in the memory channel. The bundle register to operand register
+  paths (-0.630 ns) cross from the north edge to the middle of the block in
+  one cycle.
+- Three attempts on the loop are recorded: a placement region
+  (runs/r14_loop_region.rst), the second operand register copy and the
+  sizing ECO on the routed database (runs/r17_region_duplicate_eco.rst,
+  runs/eco_trials.rst). The region lengthened wires by half and was
+  dropped. The ECO cannot route only the changed nets (DRT-1010 on the
+  router's own off-grid jogs), and routing every net again left 19,231
+  minimum-area markers and antenna and hold misses on r17, so it is not in
+  the main line.
+- Hold on scan links between gated and ungated branches of the tree is lost
+  after the hold stage (0.067 ns on r18), and a larger margin did not reach
+  those links (r20). A hold repair on routed parasitics is not in the flow.
+- SRAM address pins driven by a22oi_1 cells read 30 to 40% more slew at
+  sign-off than in the placement estimate (r18, r20).
+- Utilization after routing is 48.86% (r18) against the 46% target; the
+  tree adds 2.6 points, most of it buf_16 clock buffers (1,264 cells,
+  57,335 um2), and the tie cells now take 746 cells instead of 2,354.
 - The cell count is well above the 32,000-cell estimate, mainly from the
   flip-flops of the DMA queues and crossing stages, and the scan chains hold
-  about 586 flip-flops each on r17, above the planned 400. The scan shift
+  about 586 flip-flops each, above the planned 400. The scan shift
   simulation checks chain length and polarity, not the order of flip-flops
   inside a chain.
 - The flow leaves `scan_en` and `scan_mode` free during repair so that their
@@ -179,6 +203,10 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
 - The SRAMs are black boxes to LVS and have no antenna data; the flow places
   a diode beside every SRAM input and every gate an SRAM output drives, and
   the stricter antenna deck that would show the rest has not been run.
-- The register file path report covers the slow and fast corners only; the
-  flow's corner table has no typical corner.
+- The register file path and clock tree reports cover the slow and fast
+  corners only; the flow's corner table has no typical corner.
 - The kit's extra DRC rules have not been run to completion on any GDS.
+- After `make signoff` the typical-corner SPEF of the views
+  (`build/flow/views/vdp_typ.spef`) was missing on r17 and r18, while the
+  typical models built from it were present. What removed it was not found;
+  it was written again on r18 by `flow/views.tcl` for the read-back.
