@@ -52,6 +52,9 @@ Everything else passes on r18: bench, coverage, mutants, equivalence, all
 LVS, static IR drop and the kit's main DRC decks. Chip integration takes the
 block from r18's database (doc/integration.rst), knowing that it is not
 signed off.
+doc/layout_loop.png marks the forwarding loop's cells on r18 (ALUs orange,
+forwarding muxes purple, operand registers red, register file green; `make
+picture-loop`).
 
 Two more runs on the same netlist decided what this flow leaves out:
 r19 repaired the E3 selects inside placement, which placed at 46.03%, over
