@@ -211,8 +211,10 @@ VIEW_CORNERS := slow typ fast
 READBACK     := $(FLOW_BUILD)/reports/readback
 
 .PHONY: views check-views pin-table readback $(addprefix views-,$(VIEW_CORNERS))
+# The SPEFs are named here so that make does not take the typical one, which
+# no other target names, for an intermediate file and delete it (r17, r18).
 views: $(VIEWS)/vdp.lef $(VIEWS)/vdp.v $(VIEWS)/vdp_chains.txt $(VIEW_CORNERS:%=$(VIEWS)/vdp_%.lib) \
-       $(VIEW_CORNERS:%=$(VIEWS)/vdp_shift_%.lib) $(FLOW_BUILD)/vdp.gds
+       $(VIEW_CORNERS:%=$(VIEWS)/vdp_%.spef) $(VIEW_CORNERS:%=$(VIEWS)/vdp_shift_%.lib) $(FLOW_BUILD)/vdp.gds
 
 $(addprefix views-,$(VIEW_CORNERS)): views-%: $(VIEWS)/vdp_%.lib $(VIEWS)/vdp_shift_%.lib
 

@@ -209,7 +209,8 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
 - The register file path and clock tree reports cover the slow and fast
   corners only; the flow's corner table has no typical corner.
 - The kit's extra DRC rules have not been run to completion on any GDS.
-- After `make signoff` the typical-corner SPEF of the views
-  (`build/flow/views/vdp_typ.spef`) was missing on r17 and r18, while the
-  typical models built from it were present. What removed it was not found;
-  it was written again on r18 by `flow/views.tcl` for the read-back.
+- On r17 and r18, `make signoff` deleted the typical-corner SPEF of the
+  views at its end, because no target named it and make took it for an
+  intermediate file. The `views` target now names every SPEF. On r18 it was
+  written again by `flow/views.tcl` from the same database for the
+  read-back.
