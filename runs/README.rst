@@ -60,5 +60,5 @@ against. It is written by ``signoff run signoff/vdp.toml --record``.
 - eco_trials.rst: the sizing ECO on r13's routed database, and the routing sequences that failed
 - r18_no_region_shared_ties.rst: the loop without a region, shared tie cells and the repair at global route back; routing, antennas, clocks and DRC clean again
 - r19_e3_selects_hold_margin.rst: the E3 aligner selects repaired inside placement; placed at 46.03% and stopped at global route
-- readback.rst: the hand-off views read back against the block (r13)
+- readback.rst: the hand-off views read back against the block (r13 and r18)
 - drc_extra_r13.rst: the kit's extra DRC rules on r13's GDS

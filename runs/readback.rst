@@ -1,6 +1,6 @@
-=====================================================
-readback: Hand-off views of r13 read back as the chip
-=====================================================
+=============================================================
+readback: Hand-off views of r13 and r18 read back as the chip
+=============================================================
 
 1. Setup
 ========
@@ -26,10 +26,12 @@ session, in three ways:
 
 For each port it gives the worst setup and hold slack of the paths from an
 input or to an output, and ``scripts/readback_compare.py`` sets two reports
-side by side by port group.
+side by side by port group. Sections 2 to 5 cover r13, on whose views the
+faults of the view script were found. Section 6 gives the read-back of
+r18 with the same scripts.
 
-2. Abstract
-===========
+2. Abstract of r13
+==================
 
 ``scripts/check_lef.py`` passed the outline (2,064 by 1,290 um, origin 0 0,
 class BLOCK), all 458 signal pins (layer and shape as in the DEF, on the
@@ -65,8 +67,8 @@ TopMetal2 obstruction added                            ``obstruction on TopMetal
 On r13's database after the power grid (``4_pdn.odb``), which has no fill,
 the abstract passed.
 
-3. Read-back
-============
+3. Read-back of r13
+===================
 
 The chain file traced eight chains (seven of 554 flip-flops and one of 553,
 chains 0 and 7 inverting), equal to the stitched list. The reference
@@ -123,9 +125,10 @@ Resets, hold (shift)                        +0.267          +0.147          +0.0
 4. Causes
 =========
 
-Clock to output agrees within 0.05 ns at every corner. The models carry no
-derate, and the boundary constraints apply the block's 5% to their
-clock-to-output arcs as to any cell.
+The causes were traced on the views of r13. Clock to output agrees within
+0.05 ns at every corner. The models carry no derate, and the boundary
+constraints apply the block's 5% to their clock-to-output arcs as to any
+cell.
 
 The input checks of a model are single values, and no derate reaches them.
 With the derates taken out of the boundary constraints, the routed block's
@@ -137,7 +140,7 @@ the clock pin is the same in both (0.228 ns in the model, 0.224 ns in the
 block for the hold path of ``bundle_valid``). Over every input, resets and
 ``scan_in`` included, the model reads at most 0.267 ns better in hold at
 the slow corner, 0.147 ns at typical and 0.091 ns at fast, and the
-integration notes ask the chip for that margin.
+integration notes asked the chip for that margin up to r18 (section 6).
 
 The block's AXI4-Lite input paths get a credit for the clock path that
 their reference register shares with the capturing register, which no
@@ -184,12 +187,104 @@ The read-back found four faults, each fixed and read again:
   and the slow corner's fell on a register 8 ps from sign-off's. The pick
   now follows the drivers.
 
-6. Not checked
+6. Read-back of r18
+===================
+
+6.1 Views and abstract
+----------------------
+
+The views of r18 were written by ``make views`` from its routed database
+(``9_final.odb``) with the flow of 6e62c96, at 8 threads. The abstract was
+checked by ``make check-views``, and ``make readback`` timed the block and
+model sides of every corner in both modes. The boundary side was not run.
+
+The abstract check passed. The outline is 2,064 by 1,290 um at origin 0 0,
+no signal pin moved, and no shape of the block on Metal1 to TopMetal1 lies
+outside the obstructions. The report, ``reports/check_lef.txt``, lists no
+layer above TopMetal1, so the TopMetal2 failure of r13 (section 2) is gone.
+
+::
+
+   signal   458 in the LEF, 458 in the database, 0 moved
+   supply   VDD power, 120 shapes on TopMetal1
+   supply   VSS ground, 123 shapes on TopMetal1
+   PASS
+
+A count of the shapes per layer in the GDS of r18 (KLayout in batch mode)
+finds none on TopMetal2 (134) and none with the fill datatype (22) on any
+layer, since ``flow/finish.tcl`` no longer fills.
+
+6.2 Port timing
+---------------
+
+The chain file traced eight chains, seven of 586 flip-flops and one of 585
+(chain 4), with only chain 0 inverting. It is equal to the stitched list in
+``reports/scan_chains.txt``. The reference registers gave these clock
+arrivals of r18 in ns at the ``clk`` pin:
+
+======  ===============  ===============
+Corner  clk, early/late  clk_ctrl
+======  ===============  ===============
+slow    1.833 / 2.026    1.816 / 2.007
+typ     1.164 / 1.287    1.168 / 1.291
+fast    0.787 / 0.870    0.797 / 0.881
+======  ===============  ===============
+
+The table gives the worst slack of each port group of r18 at the slow
+corner in the functional mode, in ns, from the block and from the model
+(``reports/readback/compare_func_slow.txt``). ``scan_en`` and
+``scan_mode`` are timed on neither side and are left out.
+
+==================  =====  ===========  ===========  ==========  ==========
+Ports               Count  Setup block  Setup model  Hold block  Hold model
+==================  =====  ===========  ===========  ==========  ==========
+bundle inputs       161    +1.697       +1.729       +0.674      +0.850
+``clk_ctrl_en``     1      +1.730       +1.762       +1.407      +1.554
+DMA inputs          85     +0.276       +0.437       +0.130      +0.291
+AXI4-Lite inputs    65     +6.565       +6.469       +0.342      +0.354
+``scan_in``         8      +1.610       +1.986       +0.158      +0.321
+resets              2      +3.874       +3.675       none        none
+``bundle_ready``    1      +2.688       +2.683       +0.512      +0.507
+flags               17     +2.758       +2.742       +0.336      +0.341
+DMA outputs         66     +2.759       +2.741       +0.530      +0.526
+AXI4-Lite outputs   41     +6.318       +6.299       +0.471      +0.476
+``scan_out``        8      +3.854       +3.836       +0.408      +0.414
+==================  =====  ===========  ===========  ==========  ==========
+
+The table gives the largest difference of r18, model less block, over the
+ports of each class at each corner, taken port by port from the block and
+model reports. A positive figure means that the model reads better than
+the block.
+
+==========================================  ==============  ==============  ==============
+Class, check                                slow            typ             fast
+==========================================  ==============  ==============  ==============
+Outputs, setup (func)                       -0.025          -0.033          -0.034
+Outputs, hold (func)                        +0.012          +0.022          +0.027
+Core inputs, setup (func)                   +0.161          +0.112          +0.086
+Core inputs, hold (func)                    +0.211          +0.117          +0.064
+AXI4-Lite inputs, setup (func)              -0.107          -0.053          -0.025
+``scan_in``, setup (func)                   +0.376          +0.330          +0.303
+Resets, bound (func)                        -0.399          -0.238          -0.135
+Resets, hold (shift)                        +0.279          +0.157          +0.092
+``scan_in``, hold (shift)                   +0.271          +0.150          +0.087
+==========================================  ==============  ==============  ==============
+
+Every figure has the sign that it had on r13, and the causes of section 4
+were not traced again on r18. Over every input the model reads at most
+0.279 ns better in hold at the slow corner, 0.157 ns at typical and
+0.092 ns at fast, each time on ``rst_ctrl_n`` in the shift mode. The
+integration notes ask the chip for that margin. The AXI4-Lite inputs read
+up to 0.017 ns worse in hold in the model (fast corner), which errs on the
+safe side.
+
+7. Not checked
 ==============
 
 The views have not been read by another timer or router. The shift models
-were compared in the shift mode only. ``scripts/regfile_paths.tcl`` and
-``scripts/clock_tree_report.tcl`` stop at the typical corner, because
-``flow/setup.tcl`` lists only the slow and fast libraries. The fast SRAM
-model is characterised at -55 C, so the fast figures that pass through the
-SRAMs are estimates.
+were compared in the shift mode only. On r18 the boundary side was not run,
+so the boundary constraints were not checked apart from the models.
+``scripts/regfile_paths.tcl`` and ``scripts/clock_tree_report.tcl`` stop
+at the typical corner, because ``flow/setup.tcl`` lists only the slow and
+fast libraries. The fast SRAM model is characterised at -55 C, so the fast
+figures that pass through the SRAMs are estimates.
