@@ -62,5 +62,5 @@ against. It is written by ``signoff run signoff/vdp.toml --record``.
 - r18_no_region_shared_ties.rst: the loop without a region, shared tie cells and the repair at global route back; routing, antennas, clocks and DRC clean again
 - r19_e3_selects_hold_margin.rst: the E3 aligner selects repaired inside placement; placed at 46.03% and stopped at global route
 - r20_hold_margin.rst: r18's placement and tree with a hold margin of 0.10 ns; hold still missed on the same scan links
-- readback.rst: the hand-off views read back against the block (r13)
+- readback.rst: the hand-off views read back against the block (r13 and r18)
 - drc_extra_r13.rst: the kit's extra DRC rules on r13's GDS
