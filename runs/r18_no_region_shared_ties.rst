@@ -1,6 +1,6 @@
-===========================================================
+=============================================================
 r18: No loop region, shared tie cells, repair at global route
-===========================================================
+=============================================================
 
 1. Setup
 ========

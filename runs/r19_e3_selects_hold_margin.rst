@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 r19: E3 aligner selects repaired inside placement, hold margin 0.10 ns
-=====================================================================
+======================================================================
 
 1. Setup
 ========
