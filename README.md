@@ -32,7 +32,7 @@ replacement and the grid of that run were built in the same folder at
 |---|---|
 | `make THREADS=8 signoff` (pending list of r17) | SIGNOFF FAIL: only on the pending rows of r17 that nothing failed under any more, and on the record of r17 |
 | `signoff run signoff/vdp.toml --record`, this pending list | SIGNOFF OPEN: 27 passed; open: slack, electrical |
-| `signoff run signoff/vdp.toml --release` | RELEASE_VERDICT |
+| `signoff run signoff/vdp.toml --release` | SIGNOFF FAIL: 28 passed, record 17 of 17; failed: slack and electrical, the open rows, which a release does not excuse |
 
 What remains open, each with its row in `signoff/pending`:
 
