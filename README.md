@@ -23,8 +23,10 @@ memory channel between them and the logic above. Drawn by
 
 Release 1.0 is this commit. It is not signed off. Its run is r18,
 `make THREADS=8 signoff` in a clean checkout of 6e62c96, whose flow,
-constraints, RTL and scripts are those of this commit (the two differ only
-in documents, records and `signoff/pending`). Synthesis, floorplan, scan
+constraints, RTL and scripts are those of this commit. The two differ in
+documents, records and `signoff/pending`, and in the `views` target of the
+Makefile, which now names the typical SPEF so that make keeps it (see the
+last weakness below). Synthesis, floorplan, scan
 replacement and the grid of that run were built in the same folder at
 836229f, whose inputs to those stages are the same (runs/r18_no_region_shared_ties.rst).
 
@@ -52,6 +54,7 @@ Everything else passes on r18: bench, coverage, mutants, equivalence, all
 LVS, static IR drop and the kit's main DRC decks. Chip integration takes the
 block from r18's database (doc/integration.rst), knowing that it is not
 signed off.
+
 doc/layout_loop.png marks the forwarding loop's cells on r18 (ALUs orange,
 forwarding muxes purple, operand registers red, register file green; `make
 picture-loop`).
