@@ -143,10 +143,23 @@ Scan shift, final netlist                   8 of 8 chains
 RTL bench from random initial values        24 of 24
 ==========================================  ===============  ===============
 
-6. Next
+6. Sign-off with r18's pending list
+===================================
+
+With ``signoff/pending`` rewritten for r18, two more runs of the command on
+the same build gave::
+
+   --record    SIGNOFF OPEN vdp (not signed off): 27 passed; open: slack, electrical
+   --release   SIGNOFF FAIL vdp (not signed off): 28 passed; failed: slack, electrical
+
+The record run wrote ``runs/signoff.csv``, which the release run's record
+check then passed (17 of 17). r18 is the run of release 1.0.
+
+7. Next
 =======
 
-r19 runs the flow of effeee4 on the same netlist: the E3 selects no longer
-held, and hold repaired with a 0.10 ns margin. Its placement reads
-46.03%, over the 46% of the floorplan check in CI, so that flow is not in the
-main line; its record follows in r19_e3_selects_hold_margin.rst.
+r19 ran the flow of effeee4 on the same netlist, with the E3 selects no
+longer held and hold repaired with a 0.10 ns margin. Its placement reads
+46.03%, over the 46% of the floorplan check in CI, and its global route
+overflowed (r19_e3_selects_hold_margin.rst). r20 ran the hold margin alone
+on r18's placement and tree (r20_hold_margin.rst).
