@@ -266,22 +266,21 @@ readback: $(VIEWS)/vdp.lef $(VIEW_CORNERS:%=$(VIEWS)/vdp_%.lib) $(VIEW_CORNERS:%
 # Each corner is read in a session of its own, with the parasitics that the
 # views step extracted.
 
-tree-report: $(FINAL_DB) $(VIEWS)/vdp_slow.spef $(VIEWS)/vdp_fast.spef
+tree-report: $(FINAL_DB) $(VIEW_CORNERS:%=$(VIEWS)/vdp_%.spef)
 	@mkdir -p $(LOGS)
 	status=0; \
-	for corner in slow fast; do \
+	for corner in $(VIEW_CORNERS); do \
 	    TREE_DB=$(FINAL_DB) TREE_CORNER=$$corner TREE_SPEF=$(VIEWS)/vdp_$$corner.spef \
 	    TREE_OUT=$(FLOW_BUILD)/reports/tree_$$corner.txt \
 	        $(OPENROAD) scripts/clock_tree_report.tcl > $(LOGS)/tree_$$corner.log || status=1; \
 	done; \
 	exit $$status
 
-# Both sign-off corners run even when one fails. The flow's corner table
-# holds no typical corner, so the typical views have no report here.
-regfile-paths: $(FINAL_DB) $(VIEWS)/vdp_slow.spef $(VIEWS)/vdp_fast.spef
+# Every corner runs even when one fails.
+regfile-paths: $(FINAL_DB) $(VIEW_CORNERS:%=$(VIEWS)/vdp_%.spef)
 	@mkdir -p $(LOGS)
 	status=0; \
-	for corner in slow fast; do \
+	for corner in $(VIEW_CORNERS); do \
 	    PATHS_DB=$(FINAL_DB) PATHS_CORNER=$$corner PATHS_SPEF=$(VIEWS)/vdp_$$corner.spef \
 	    PATHS_OUT=$(FLOW_BUILD)/reports/regfile_paths_$$corner.txt \
 	        $(OPENROAD) scripts/regfile_paths.tcl > $(LOGS)/regfile_paths_$$corner.log || status=1; \

@@ -9,7 +9,7 @@
 #
 # Environment:
 #   TREE_DB        database to read
-#   TREE_CORNER    slow or fast (one corner per session, see flow/setup.tcl)
+#   TREE_CORNER    slow, typ or fast (one corner per session)
 #   TREE_SPEF      optional SPEF of that corner; without it the placement
 #                  estimate is used
 #   TREE_OUT       report file
@@ -20,7 +20,7 @@
 # a sink has no clock arrival.
 
 set corners $::env(TREE_CORNER)
-source flow/setup.tcl
+source scripts/report_corner.tcl
 
 set skew_limit   [expr {[info exists ::env(TREE_SKEW_NS)] ? $::env(TREE_SKEW_NS) : 0.6}]
 set insert_limit [expr {[info exists ::env(TREE_INSERT_NS)] ? $::env(TREE_INSERT_NS) : 2.7}]

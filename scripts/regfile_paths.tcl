@@ -3,7 +3,7 @@
 # =============================================================================
 
 set corners $::env(PATHS_CORNER)
-source flow/setup.tcl
+source scripts/report_corner.tcl
 
 set database $::env(PATHS_DB)
 set report   $::env(PATHS_OUT)

@@ -23,10 +23,12 @@ memory channel between them and the logic above. Drawn by
 
 Release 1.0 is this commit. It is not signed off. Its run is r18,
 `make THREADS=8 signoff` in a clean checkout of 6e62c96, whose flow,
-constraints, RTL and scripts are those of this commit. The two differ in
-documents, records and `signoff/pending`, and in the `views` target of the
-Makefile, which now names the typical SPEF so that make keeps it (see the
-last weakness below). Synthesis, floorplan, scan
+constraints and RTL are those of this commit. The two differ in documents,
+records and `signoff/pending`, in the `views` target of the Makefile, which
+now names the typical SPEF so that make keeps it (see the last weakness
+below), and in the clock tree and register file reports, which now also
+read the typical corner (`scripts/report_corner.tcl`). Those reports were
+run on r18's database with the scripts of this commit. Synthesis, floorplan, scan
 replacement and the grid of that run were built in the same folder at
 836229f, whose inputs to those stages are the same (runs/r18_no_region_shared_ties.rst).
 
@@ -142,7 +144,7 @@ four-state check, the RTL bench from random starts, the clock tree report
 paths (`scripts/regfile_paths.tcl`), the hold buffers
 (`scripts/hold_buffers.tcl`), the forwarding loop report
 (`scripts/loop_report.tcl`) and utilization (`scripts/utilization.tcl`),
-each at both corners where timing is involved. Every script runs even when
+each at every corner of the views where timing is involved. Every script runs even when
 one fails. It took 86 minutes on r13 and, from placement, 85 minutes on
 r18. `signoff run signoff/drc_extra.toml
 --only drc` runs the kit's extra DRC rules on their own. The block is flat,
@@ -209,8 +211,6 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
 - The SRAMs are black boxes to LVS and have no antenna data; the flow places
   a diode beside every SRAM input and every gate an SRAM output drives, and
   the stricter antenna deck that would show the rest has not been run.
-- The register file path and clock tree reports cover the slow and fast
-  corners only; the flow's corner table has no typical corner.
 - The kit's extra DRC rules have not been run to completion on any GDS.
 - On r17 and r18, `make signoff` deleted the typical-corner SPEF of the
   views at its end, because no target named it and make took it for an
