@@ -116,7 +116,8 @@ by side (the flow at 8 threads, the bench at 4 jobs), each with a log in
 coverage and mutants, the four-state check, the RTL bench from random
 initial values, synthesis through placement with the floorplan and scan
 check, the early sign-off on the placed database and the scan shift
-simulation. It took 21 minutes on a shared machine. Every recorded figure
+simulation. It took 23 minutes on a shared machine (1,360 s, with a flow run
+beside it), and its placement equals r18's (888,586 um2). Every recorded figure
 uses 8 threads, because placements at other counts differ.
 
 Single stages are `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`,
