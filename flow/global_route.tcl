@@ -94,6 +94,12 @@ global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
+
+# Scan links from the multiply units' gated E2 registers to ungated
+# registers read +0.100 ns of hold at the hold stage and -0.007 ns at
+# sign-off (r18), once the clock tree was routed. Hold is repaired again
+# here, where the routed tree's skew shows (-0.019 ns on r18).
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
