@@ -35,6 +35,7 @@ r17    fbecce5 / 733a427           sign-off        -1.078    -203.3     (-0.247)
 r18    fbecce5 / 6e62c96           sign-off        -1.026    -75.74     (-0.007)         0         clean  967,717
 r19    fbecce5 / effeee4           global route    stopped   --         --               10        --     --
 r20    fbecce5 / 5f05f92           sign-off        -0.789    -72.83     (-0.012)         0         clean  971,047
+r21    fbecce5 / 0b84989           sign-off        -0.988    -73.64     (-0.007)         0         clean  968,686
 =====  ==========================  ==============  ========  =========  ===============  ========  =====  ==========
 
 runs/signoff.csv holds the figures that sign-off's record check compares
@@ -62,5 +63,6 @@ against. It is written by ``signoff run signoff/vdp.toml --record``.
 - r18_no_region_shared_ties.rst: the loop without a region, shared tie cells and the repair at global route back; routing, antennas, clocks and DRC clean again
 - r19_e3_selects_hold_margin.rst: the E3 aligner selects repaired inside placement; placed at 46.03% and stopped at global route
 - r20_hold_margin.rst: r18's placement and tree with a hold margin of 0.10 ns; hold still missed on the same scan links
+- r21_hold_at_global_route.rst: hold repaired again at global route; the electrical check passes, the scan links still miss hold; the run of release 1.0
 - readback.rst: the hand-off views read back against the block (r13 and r18)
 - drc_extra_r13.rst: the kit's extra DRC rules on r13's GDS

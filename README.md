@@ -12,67 +12,70 @@ slave on the 70 MHz control clock gives status, bank mapping and debug access.
 The block is implemented flat on IHP SG13G2 at 140 MHz (7.14 ns at the slow
 corner).
 
-![Routed layout of run r18](doc/layout_routed.png)
+![Routed layout of run r21](doc/layout_routed.png)
 
-Routed layout of run r18 (flow of commit 6e62c96, RTL fbecce5): Metal2 to
+Routed layout of run r21 (flow of commit 0b84989, RTL fbecce5): Metal2 to
 TopMetal1 from the GDS, the six SRAMs in two rows along the south edge, the
 memory channel between them and the logic above. Drawn by
 `scripts/gds_image.py` (`make picture-routed`).
 
 ## Status
 
-Release 1.0 is this commit. It is not signed off. Its run is r18,
-`make THREADS=8 signoff` in a clean checkout of 6e62c96, whose flow,
-constraints and RTL are those of this commit. The two differ in documents,
-records and `signoff/pending`, in the `views` target of the Makefile, which
-now names the typical SPEF so that make keeps it (see the last weakness
-below), and in the clock tree and register file reports, which now also
-read the typical corner (`scripts/report_corner.tcl`). Those reports were
-run on r18's database with the scripts of this commit. Synthesis, floorplan, scan
-replacement and the grid of that run were built in the same folder at
-836229f, whose inputs to those stages are the same (runs/r18_no_region_shared_ties.rst).
+Release 1.0 is this commit. It is not signed off. Its run is r21,
+`make THREADS=8 signoff` in a clean checkout of 0b84989, whose flow,
+constraints and RTL are those of this commit. Its stages up to the hold
+repair were taken from the folder of r18, a clean-checkout run of 6e62c96
+whose inputs to those stages are the same (the stage stamps hold their
+hashes), so placement, clock tree and hold repair are r18's. The commits
+differ in documents, records and `signoff/pending`, in the `views` target
+of the Makefile, which now names the typical SPEF so that make keeps it
+(see the last weakness below), and in the clock tree and register file
+reports, which now also read the typical corner
+(`scripts/report_corner.tcl`). Those reports were run on r21's database
+with the scripts of this commit.
 
-| Sign-off run on r18's build | Verdict |
+| Sign-off run on r21's build | Verdict |
 |---|---|
-| `make THREADS=8 signoff` (pending list of r17) | SIGNOFF FAIL: only on the pending rows of r17 that nothing failed under any more, and on the record of r17 |
-| `signoff run signoff/vdp.toml --record`, this pending list | SIGNOFF OPEN: 27 passed; open: slack, electrical |
-| `signoff run signoff/vdp.toml --release` | SIGNOFF FAIL: 28 passed, record 17 of 17; failed: slack and electrical, the open rows, which a release does not excuse |
+| `make THREADS=8 signoff` (pending list of r18) | SIGNOFF FAIL: only on r18's electrical row, which nothing failed under any more |
+| `signoff run signoff/vdp.toml --record`, this pending list | SIGNOFF OPEN: 27 passed; open: slack |
+| `signoff run signoff/vdp.toml --release` | RELEASE_VERDICT |
 
 What remains open, each with its row in `signoff/pending`:
 
-- Setup at the slow corner, -1.026 ns on 370 of 9,886 endpoints. The worst
+- Setup at the slow corner, -0.988 ns on 372 of 9,886 endpoints. The worst
   paths start at the E3 aligner selects, which the flow holds out of the
-  repair inside timing-driven placement (-1.026 ns, 50 endpoints), then the
-  bundle registers into the operand registers (-0.630 ns) and the
-  forwarding loop (-0.484 ns, against -0.794 ns on r13).
-- Hold at the fast corner, -0.007 ns on three scan links from the multiply
+  repair inside timing-driven placement (-0.988 ns, 48 endpoints), then the
+  bundle registers into the operand registers (-0.668 ns) and the
+  forwarding loop (-0.496 ns, against -0.794 ns on r13).
+- Hold at the fast corner, -0.007 ns on two scan links from the multiply
   units' gated E2 registers to ungated registers.
-- Slew at the slow corner, 0.605 ns on one SRAM address pin (limit 0.595).
-- The forwarding class of the register file path report (-1.026 ns) and
-  utilization after routing (48.86% against the derived bound of 46.5%).
+- The forwarding class of the register file path report (-0.988 ns at the
+  slow corner) and utilization after routing (48.90% against the derived
+  bound of 46.5%).
 
-Everything else passes on r18: bench, coverage, mutants, equivalence, all
-24 gate-level runs, crossings, clock tree and port skew, routing, antennas,
-LVS, static IR drop and the kit's main DRC decks. Chip integration takes the
-block from r18's database (doc/integration.rst), knowing that it is not
-signed off.
+Everything else passes on r21: bench, coverage, mutants, equivalence, all
+24 gate-level runs, crossings, slew, capacitance and fanout, clock tree and
+port skew, routing, antennas, LVS, static IR drop and the kit's main DRC
+decks. Chip integration takes the block from r21's database
+(doc/integration.rst), knowing that it is not signed off.
 
-doc/layout_loop.png marks the forwarding loop's cells on r18 (ALUs orange,
+doc/layout_loop.png marks the forwarding loop's cells on r21 (ALUs orange,
 forwarding muxes purple, operand registers red, register file green; `make
 picture-loop`).
 
-Two more runs on the same netlist decided what this flow leaves out:
-r19 repaired the E3 selects inside placement, which placed at 46.03%, over
-the floorplan check, and overflowed at global route in the memory channel
-(runs/r19_e3_selects_hold_margin.rst); r20 took r18's placement with a hold
-margin of 0.10 ns and still missed hold on the same links (-0.012 ns), with
-setup at -0.789 ns and two clock pins at 163 ps of slew
-(runs/r20_hold_margin.rst).
+Four runs on the same netlist decided this flow (runs/README.rst). r18
+removed the loop's placement region and shared the tie cells, and routed
+clean. r19 repaired the E3 selects inside placement, which placed at
+46.03%, over the floorplan check, and overflowed at global route in the
+memory channel. r20 raised the hold margin to 0.10 ns and still missed hold
+on the same links, so the margin was withdrawn. r21 repairs hold again at
+global route; it passes the electrical check that r18 missed by 10 ps on
+one SRAM address pin, and the scan links still miss hold.
 
-The table gives each target against r18, with r13, the best routed run
-before it.
+The table gives each target against r21, with r13, the best routed run
+before this flow.
 
-| Target | Specification | r18 (release) | r13 | State |
+| Target | Specification | r21 (release) | r13 | State |
 |---|---|---|---|---|
 | Bench on RTL, 12 runs | every run passes | 12 of 12 | 12 of 12 | met |
 | RTL bench from random initial values | every run passes | 24 of 24 | -- | met |
@@ -81,20 +84,20 @@ before it.
 | Equivalence, RTL against netlist | pass | pass | pass | met |
 | Gate-level runs, synthesized and final netlist | every run from every start | 24 of 24 | 22 of 24 | met |
 | Scan shift through every chain, final netlist | every chain passes | 8 of 8 (585 to 586 flip-flops) | 8 of 8 | met |
-| Cell count | about 32,000 (limit 64,000) | 90,827 synthesized, 62,265 placed | 90,937 | above estimate |
+| Cell count | about 32,000 (limit 64,000) | 90,827 synthesized, 62,323 placed | 90,937 | above estimate |
 | Outline | 1.6:1, 2,064 x 1,290 um | goals pass | goals pass | met |
 | Utilization, placed (floorplan check) | at most 46% | 45.8% | 45.4% | met |
-| Utilization, routed | 46%, bound 46.5% | 48.86% | 48.21% | open |
-| Clock skew / insertion, slow | 0.6 / 2.7 ns | 0.522 / 2.282 ns | 0.346 / 2.083 ns | met |
-| Setup, slow corner | no violation | -1.026 ns, 370 endpoints | -0.794 ns, 94 endpoints | open |
-| Forwarding / register file read, slow setup | positive | -1.026 / +1.085 ns | -0.794 / +0.781 ns | open |
-| Hold, both modes, every corner | no violation | -0.007 ns, 3 endpoints | pass | open |
-| Slew, capacitance, fanout, port buffers | kit limits, fanout 8, buffered ports | 1 slew pin over (0.605 ns) | pass | open |
-| Clock slew | 150 ps | 112 ps | 96 ps | met |
+| Utilization, routed | 46%, bound 46.5% | 48.90% | 48.21% | open |
+| Clock skew / insertion, slow | 0.6 / 2.7 ns | 0.523 / 2.279 ns | 0.346 / 2.083 ns | met |
+| Setup, slow corner | no violation | -0.988 ns, 372 endpoints | -0.794 ns, 94 endpoints | open |
+| Forwarding / register file read, slow setup | positive | -0.988 / +1.085 ns | -0.794 / +0.781 ns | open |
+| Hold, both modes, every corner | no violation | -0.007 ns, 2 endpoints | pass | open |
+| Slew, capacitance, fanout, port buffers | kit limits, fanout 8, buffered ports | pass | pass | met |
+| Clock slew | 150 ps | 110 ps | 96 ps | met |
 | Routing and antennas | clean | clean | clean | met |
-| Hold buffers on read or forwarding paths | none | 0 of 507 | 0 of 452 | met |
+| Hold buffers on read or forwarding paths | none | 0 of 567 | 0 of 452 | met |
 | Static IR drop | 3% per rail | 0.055% | pass | met |
-| Power, sustained workload, typical | -- | 44.43 mW | 42.19 mW | -- |
+| Power, sustained workload, typical | -- | 44.47 mW | 42.19 mW | -- |
 | LVS | clean | pass | pass | met |
 | DRC, main decks | clean | clean (590 rules) | clean | met |
 | DRC, extra rules | clean | not run | not finished after 2 h 43 min | open |
@@ -105,7 +108,7 @@ as at a release of a block over 10,000 cells, because their flat deck does
 not finish within a session (runs/drc_extra_r13.rst). Their three split
 decks ran clean on r13. The block carries no metal fill: the chip fills the
 die and checks density, and TopMetal2 is left to it. Figures in this table
-are from sign-off of r18 and the project's scripts on its build; r13's are
+are from sign-off of r21 and the project's scripts on its build; r13's are
 from runs/r13_port_buffers.rst.
 
 ## Running
@@ -182,8 +185,8 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
   since that repair stopped with RSZ-2008 on them in r15 and r16. Repaired
   there (r19), they placed 0.22 points higher and overflowed global
   routing in the memory channel. The bundle register to operand register
-  paths (-0.630 ns) cross from the north edge to the middle of the block in
-  one cycle.
+  paths (-0.668 ns on r21) cross from the north edge to the middle of the
+  block in one cycle.
 - Three attempts on the loop are recorded: a placement region
   (runs/r14_loop_region.rst), the second operand register copy and the
   sizing ECO on the routed database (runs/r17_region_duplicate_eco.rst,
@@ -193,11 +196,15 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
   minimum-area markers and antenna and hold misses on r17, so it is not in
   the main line.
 - Hold on scan links between gated and ungated branches of the tree is lost
-  after the hold stage (0.067 ns on r18), and a larger margin did not reach
-  those links (r20). A hold repair on routed parasitics is not in the flow.
+  after the hold stage (0.107 ns on r18). Neither a larger margin (r20) nor
+  a second repair at global route (r21) reached those links, so a repair on
+  extracted parasitics after routing is needed, which the flow does not
+  have.
 - SRAM address pins driven by a22oi_1 cells read 30 to 40% more slew at
-  sign-off than in the placement estimate (r18, r20).
-- Utilization after routing is 48.86% (r18) against the 46% target; the
+  sign-off than in the placement estimate, and one missed its limit on r18
+  and r20. r21 passes because its routing changed, not because the cause
+  was removed.
+- Utilization after routing is 48.90% (r21) against the 46% target; the
   tree adds 2.6 points, most of it buf_16 clock buffers (1,264 cells,
   57,335 um2), and the tie cells now take 746 cells instead of 2,354.
 - The cell count is well above the 32,000-cell estimate, mainly from the
@@ -215,6 +222,5 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
 - The kit's extra DRC rules have not been run to completion on any GDS.
 - On r17 and r18, `make signoff` deleted the typical-corner SPEF of the
   views at its end, because no target named it and make took it for an
-  intermediate file. The `views` target now names every SPEF. On r18 it was
-  written again by `flow/views.tcl` from the same database for the
-  read-back.
+  intermediate file. The `views` target now names every SPEF, and r21 kept
+  it.
