@@ -138,7 +138,9 @@ abstract, the scan-inserted netlist with its chain file, and for each corner
 the SPEF, the Liberty of both modes and the boundary SDC of both modes, each
 corner in its own session. `make check-views`, `pin-table` and `readback`
 check the abstract, write the pin table of the integration notes and read
-the views back as the chip does (runs/readback.rst).
+the views back as the chip does (runs/readback.rst). `make regfile-paths`
+and `make tree-report` write the register file timing report and the clock
+tree report of each corner into `build/flow/reports/`.
 
 `make THREADS=8 signoff` rebuilds everything from a clean checkout at the
 recorded thread count, runs `signoff run signoff/vdp.toml` and then the
