@@ -120,9 +120,10 @@ Ends   Worst     Start -> end
   RSZ-2008 stop of r15 and r16, both with the region). Held, each select's
   165 fF fanout was buffered after placement by buf_1 fanout cells, and an
   o21ai_1 on the path drives 66 fF with a 1.0 ns slew.
-- Hold: three scan links from a gated branch of the tree (the multiply
+- Hold: two scan links from a gated branch of the tree (the multiply
   units' E2 registers) to ungated registers read +0.100 ns at the hold
-  stage, above its 0.06 ns margin, and -0.007 ns at sign-off.
+  stage, above its 0.06 ns margin, and -0.007 ns at sign-off. The third
+  endpoint is an SRAM data input at -0.001 ns.
 - Slew: one SRAM address pin, 1.6% over its limit at the slow corner only.
 - Utilization after routing is 48.86% against the derived bound of 46.5%;
   the tree stage adds 66,000 um2, most of it buf_16 clock buffers.

@@ -47,8 +47,9 @@ What remains open, each with its row in `signoff/pending`:
   repair inside timing-driven placement (-0.988 ns, 48 endpoints), then the
   bundle registers into the operand registers (-0.668 ns) and the
   forwarding loop (-0.496 ns, against -0.794 ns on r13).
-- Hold at the fast corner, -0.007 ns on two scan links from the multiply
-  units' gated E2 registers to ungated registers.
+- Hold at the fast corner, -0.007 ns on one scan link from a multiply
+  unit's gated E2 register to an ungated register, and -0.001 ns on one
+  SRAM data input.
 - The forwarding class of the register file path report (-0.988 ns at the
   slow corner) and utilization after routing (48.90% against the derived
   bound of 46.5%).
@@ -70,7 +71,7 @@ clean. r19 repaired the E3 selects inside placement, which placed at
 memory channel. r20 raised the hold margin to 0.10 ns and still missed hold
 on the same links, so the margin was withdrawn. r21 repairs hold again at
 global route; it passes the electrical check that r18 missed by 10 ps on
-one SRAM address pin, and the scan links still miss hold.
+one SRAM address pin, and the worst scan link still misses hold.
 
 The table gives each target against r21, with r13, the best routed run
 before this flow.
