@@ -1,6 +1,6 @@
-=============================================================
-readback: Hand-off views of r13 and r18 read back as the chip
-=============================================================
+=====================================================================
+readback: Hand-off views of r13, r18 and r21 read back as the chip
+=====================================================================
 
 1. Setup
 ========
@@ -28,7 +28,7 @@ For each port it gives the worst setup and hold slack of the paths from an
 input or to an output, and ``scripts/readback_compare.py`` sets two reports
 side by side by port group. Sections 2 to 5 cover r13, on whose views the
 faults of the view script were found. Section 6 gives the read-back of
-r18 with the same scripts.
+r18 with the same scripts, and section 7 that of r21, the release run.
 
 2. Abstract of r13
 ==================
@@ -140,7 +140,7 @@ the clock pin is the same in both (0.228 ns in the model, 0.224 ns in the
 block for the hold path of ``bundle_valid``). Over every input, resets and
 ``scan_in`` included, the model reads at most 0.267 ns better in hold at
 the slow corner, 0.147 ns at typical and 0.091 ns at fast, and the
-integration notes asked the chip for that margin up to r18 (section 6).
+integration notes asked the chip for that margin until r18 (section 6).
 
 The block's AXI4-Lite input paths get a credit for the clock path that
 their reference register shares with the capturing register, which no
@@ -187,8 +187,8 @@ The read-back found four faults, each fixed and read again:
   and the slow corner's fell on a register 8 ps from sign-off's. The pick
   now follows the drivers.
 
-6. Read-back of r18
-===================
+6. Read-back of r18 (history)
+=============================
 
 6.1 Views and abstract
 ----------------------
@@ -274,17 +274,108 @@ Every figure has the sign that it had on r13, and the causes of section 4
 were not traced again on r18. Over every input the model reads at most
 0.279 ns better in hold at the slow corner, 0.157 ns at typical and
 0.092 ns at fast, each time on ``rst_ctrl_n`` in the shift mode. The
-integration notes ask the chip for that margin. The AXI4-Lite inputs read
+integration notes of r18 asked the chip for that margin. The AXI4-Lite inputs read
 up to 0.017 ns worse in hold in the model (fast corner), which errs on the
 safe side.
 
-7. Not checked
+7. Read-back of r21
+===================
+
+7.1 Views and abstract
+----------------------
+
+The views of r21 were written from its routed database (``9_final.odb``)
+by the flow of 0b84989 at 8 threads, as part of ``make signoff``. After
+that run, ``make check-views`` checked the abstract and ``make readback``
+timed the block and model sides of every corner in both modes, both with
+the scripts of 92eb24c. The boundary side was not run.
+
+The abstract check passed (``reports/check_lef.txt``), with the same
+outline, pins and supply shapes as on r18 and no layer above TopMetal1:
+
+::
+
+   outline  LEF (2064.0, 1290.0), origin (0.0, 0.0), die 2064.0 x 1290.0
+   signal   458 in the LEF, 458 in the database, 0 moved
+   supply   VDD power, 120 shapes on TopMetal1
+   supply   VSS ground, 123 shapes on TopMetal1
+   PASS
+
+A count of the shapes per layer in the GDS of r21 (KLayout in batch mode)
+finds none on TopMetal2 (134) and none with the fill datatype (22) on any
+layer.
+
+7.2 Port timing
+---------------
+
+The chain file traced eight chains, seven of 586 flip-flops and one of 585
+(chain 4), with only chain 0 inverting. Its order is equal, chain by chain,
+to the stitched list in ``reports/scan_chains.txt``. The reference
+registers are those that sign-off of r21 picks, and they gave these clock
+arrivals in ns at the ``clk`` pin:
+
+======  ===============  ===============
+Corner  clk, early/late  clk_ctrl
+======  ===============  ===============
+slow    1.828 / 2.020    1.813 / 2.004
+typ     1.161 / 1.283    1.166 / 1.289
+fast    0.785 / 0.868    0.796 / 0.880
+======  ===============  ===============
+
+The table gives the worst slack of each port group of r21 at the slow
+corner in the functional mode, in ns, from the block and from the model
+(``reports/readback/compare_func_slow.txt``). ``scan_en`` and
+``scan_mode`` are timed on neither side and are left out.
+
+==================  =====  ===========  ===========  ==========  ==========
+Ports               Count  Setup block  Setup model  Hold block  Hold model
+==================  =====  ===========  ===========  ==========  ==========
+bundle inputs       161    +1.665       +1.699       +0.667      +0.845
+``clk_ctrl_en``     1      +1.731       +1.763       +1.407      +1.554
+DMA inputs          85     +0.311       +0.470       +0.187      +0.348
+AXI4-Lite inputs    65     +6.559       +6.463       +0.343      +0.356
+``scan_in``         8      +1.613       +1.988       +0.274      +0.441
+resets              2      +3.845       +3.651       none        none
+``bundle_ready``    1      +2.687       +2.682       +0.512      +0.507
+flags               17     +2.755       +2.739       +0.337      +0.341
+DMA outputs         66     +2.700       +2.681       +0.536      +0.532
+AXI4-Lite outputs   41     +6.310       +6.292       +0.471      +0.475
+``scan_out``        8      +3.792       +3.773       +0.448      +0.453
+==================  =====  ===========  ===========  ==========  ==========
+
+The table gives the largest difference of r21, model less block, over the
+ports of each class at each corner, taken port by port from
+``reports/readback/block_*.txt`` and ``model_*.txt``. A positive figure
+means that the model reads better than the block.
+
+==========================================  ==============  ==============  ==============
+Class, check                                slow            typ             fast
+==========================================  ==============  ==============  ==============
+Outputs, setup (func)                       -0.025          -0.033          -0.033
+Outputs, hold (func)                        +0.011          +0.021          +0.026
+Core inputs, setup (func)                   +0.159          +0.111          +0.083
+Core inputs, hold (func)                    +0.210          +0.117          +0.064
+AXI4-Lite inputs, setup (func)              -0.107          -0.054          -0.026
+``scan_in``, setup (func)                   +0.375          +0.329          +0.304
+Resets, bound (func)                        -0.399          -0.237          -0.135
+Resets, hold (shift)                        +0.282          +0.159          +0.093
+``scan_in``, hold (shift)                   +0.271          +0.155          +0.092
+==========================================  ==============  ==============  ==============
+
+Every figure is within 0.005 ns of r18's and has the same sign, and the
+causes of section 4 were not traced again on r21. Over every input the
+model reads at most 0.282 ns better in hold at the slow corner, 0.159 ns at
+typical and 0.093 ns at fast, each time on ``rst_ctrl_n`` in the shift
+mode. The integration notes ask the chip for that margin. The AXI4-Lite
+inputs read up to 0.015 ns worse in hold in the model at the fast corner
+(``axi_araddr[3]``), which errs on the safe side.
+
+
+8. Not checked
 ==============
 
 The views have not been read by another timer or router. The shift models
-were compared in the shift mode only. On r18 the boundary side was not run,
-so the boundary constraints were not checked apart from the models.
-``scripts/regfile_paths.tcl`` and ``scripts/clock_tree_report.tcl`` stop
-at the typical corner, because ``flow/setup.tcl`` lists only the slow and
-fast libraries. The fast SRAM model is characterised at -55 C, so the fast
-figures that pass through the SRAMs are estimates.
+were compared in the shift mode only. On r18 and r21 the boundary side was
+not run, so the boundary constraints were not checked apart from the
+models. The fast SRAM model is characterised at -55 C, so the fast figures
+that pass through the SRAMs are estimates.
