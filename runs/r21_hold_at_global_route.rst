@@ -55,6 +55,6 @@ r18 passed and the electrical check as well. Sign-off of its build with its
 own pending list::
 
    --record    SIGNOFF OPEN vdp (not signed off): 27 passed; open: slack
-   --release   RELEASE_LINE
+   --release   SIGNOFF FAIL vdp (not signed off): 29 passed; failed: slack
 
 The hold links are left for a repair on extracted parasitics after routing.

@@ -38,7 +38,7 @@ with the scripts of this commit.
 |---|---|
 | `make THREADS=8 signoff` (pending list of r18) | SIGNOFF FAIL: only on r18's electrical row, which nothing failed under any more |
 | `signoff run signoff/vdp.toml --record`, this pending list | SIGNOFF OPEN: 27 passed; open: slack |
-| `signoff run signoff/vdp.toml --release` | RELEASE_VERDICT |
+| `signoff run signoff/vdp.toml --release` | SIGNOFF FAIL: 29 passed, lock and record (17 of 17) among them; failed: slack, the open row, which a release does not excuse |
 
 What remains open, each with its row in `signoff/pending`:
 
