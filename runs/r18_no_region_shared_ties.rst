@@ -154,7 +154,8 @@ the same build gave::
    --release   SIGNOFF FAIL vdp (not signed off): 28 passed; failed: slack, electrical
 
 The record run wrote ``runs/signoff.csv``, which the release run's record
-check then passed (17 of 17). r18 is the run of release 1.0.
+check then passed (17 of 17). r21, which adds a hold repair at global
+route to this flow, later replaced r18 as the run of release 1.0.
 
 7. Next
 =======
