@@ -31,7 +31,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan pdn place cts groute route eco gds ci-flow check-flow clean-flow \
+.PHONY: synth floorplan scan pdn place cts groute route gds ci-flow check-flow clean-flow \
         bench xcheck early ci cases picture picture-routed scan-shift tree-report regfile-paths utilization \
         final-scan-shift signoff adopt-stamps check-stamps bench-random hold-buffers loop-report picture-loop FORCE
 
@@ -43,7 +43,6 @@ place:     $(FLOW_BUILD)/5_place.odb
 cts:       $(FLOW_BUILD)/6_cts.odb
 groute:    $(FLOW_BUILD)/7_groute.odb
 route:     $(FLOW_BUILD)/8_route.odb
-eco:       $(FLOW_BUILD)/8_eco.odb
 gds:       $(FLOW_BUILD)/vdp.gds
 
 # -----------------------------------------------------------------------------
@@ -107,11 +106,7 @@ $(STAMPS)/7_groute.odb.hash: private reads := flow/global_route.tcl $(SETUP)
 
 $(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/7_groute.odb $(STAMPS)/8_route.odb.hash
 	$(call stage,detail_route)
-$(STAMPS)/8_route.odb.hash: private reads := flow/detail_route.tcl $(SETUP)
-
-$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_route.odb $(STAMPS)/8_eco.odb.hash
-	$(call stage,eco)
-$(STAMPS)/8_eco.odb.hash: private reads := flow/eco.tcl $(SETUP)
+$(STAMPS)/8_route.odb.hash: private reads := flow/detail_route.tcl flow/route_eco.tcl $(SETUP)
 
 $(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_route.odb $(STAMPS)/9_final.odb.hash
 	$(call stage,finish)
@@ -366,7 +361,6 @@ STAGE_CHAIN := 1_synth.v: \
                6_cts.odb:6_hold.odb \
                7_groute.odb:6_cts.odb \
                8_route.odb:7_groute.odb \
-               8_eco.odb:8_route.odb \
                9_final.odb:8_route.odb \
                vdp.gds:9_final.odb \
                $(VIEW_CORNERS:%=views/vdp_%.lib:9_final.odb) \

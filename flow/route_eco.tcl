@@ -1,0 +1,252 @@
+# =============================================================================
+# route_eco.tcl : Timing ECO on the routed block, in the routing session
+# =============================================================================
+#
+# Sourced by detail_route.tcl once routing and the antenna rounds are done.
+# It runs in the routing session because detailed routing in a new session
+# read its own off-grid jogs at the SRAM and north-edge port pins back as
+# non-orthogonal wires and stopped (DRT-1010, runs/eco_trials.rst), while the
+# antenna rounds in this session reroute changed nets without reading them
+# back.
+#
+# One round:
+#   1. extract the routed block as sign-off does (the kit's rules, nominal,
+#      one SPEF for every corner) and time both corners on it;
+#   2. size up and swap pins on failing setup paths (no new nets);
+#   3. put a delay cell before every hold endpoint under the hold margin,
+#      where the endpoint's setup slack leaves room for it;
+#   4. legalize only the new and resized cells, route the changed nets
+#      inside the same detailed routing, repair antennas as before;
+#   5. extract again and report.
+#
+# Hold: the scan links from the multiply units' gated E2 registers to
+# ungated registers read +0.100 ns at the hold stage and +0.03 ns or more at
+# global route, and -0.007 ns at sign-off (r18, r21), so only the routed
+# clock and data wires show them.
+
+set eco_hold_margin   0.03
+set eco_setup_room    0.50
+set eco_delay_cell    sg13g2_dlygate4sd1_1
+set eco_rules         $platform_dir/IHP_rcx_patterns.rules
+
+# The stages' wire settings (setRC.tcl, scale_wire_rc) write their via
+# resistances into the database, a tenth of the kit's. The cut layers get
+# the kit's values from its technology LEF again before extraction, as the
+# sign-off extraction sets them.
+proc eco_cut_resistances {} {
+    set stream [open $::platform_dir/lef/sg13g2_tech.lef]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set found 0
+    set layer ""
+    set cut 0
+    foreach line $lines {
+        regsub {#.*} $line {} line
+        if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            set tech_layer [[ord::get_db_tech] findLayer $layer]
+            if {$tech_layer ne "NULL"} {
+                $tech_layer setResistance $ohms
+                incr found
+            }
+            set cut 0
+        }
+    }
+    if {$found < 6} {
+        error "route_eco: found the resistance of $found cut layers in the technology LEF, expected 6 or more"
+    }
+}
+
+proc eco_extract {name} {
+    global build eco_rules
+    eco_cut_resistances
+    extract_parasitics -ext_model_file $eco_rules
+    write_spef $build/$name.spef
+    foreach corner $::corners {
+        read_spef -corner $corner $build/$name.spef
+    }
+}
+
+proc eco_summary {tag} {
+    set setup [worst_slack -corner slow -max]
+    set tns   [total_negative_slack -corner slow -max]
+    set hold  [worst_slack -corner fast -min]
+    puts [format "eco %-7s slow setup %.3f ns (tns %.2f ns), fast hold %.4f ns" $tag $setup $tns $hold]
+    return [list $setup $tns $hold]
+}
+
+# Pins, master, location and orientation of every cell on each signal net
+proc eco_net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+define_process_corner -ext_model_index 0 X
+eco_extract eco_before
+set before_figures [eco_summary before]
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} \
+    > $build/reports/eco_before_setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout} \
+    > $build/reports/eco_before_hold_fast.rpt
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+set signatures_before [eco_net_signatures]
+
+remove_fillers
+global_route -start_incremental
+
+# -----------------------------------------------------------------------------
+# Setup: sizing and pin swapping only
+# -----------------------------------------------------------------------------
+
+# Buffering inside incremental routing stopped with RSZ-0074 on the routed
+# r11 block, so no move here adds a net.
+repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap" -verbose
+
+# -----------------------------------------------------------------------------
+# Hold: one delay cell before each endpoint under the margin
+# -----------------------------------------------------------------------------
+
+set hold_fixed {}
+set hold_left  {}
+# The paths are read out first: querying a pin's slack updates timing and
+# invalidates the path objects (a crash in a trial on r21).
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max $eco_hold_margin -sort_by_slack] {
+    lappend hold_ends [list [get_property $path endpoint] [get_property $path slack] \
+                           [get_name [get_property $path endpoint_clock]]]
+}
+# With both corners loaded, the control clock's fast latency is taken from
+# the slow corner up to its gate (setup.tcl), which shows hold misses on
+# clk_ctrl endpoints that sign-off, one corner at a time, does not see
+# (-0.179 ns on u_axi_slave.axi_rvalid in a trial on r21, which passes hold
+# at sign-off). Only endpoints of clk are judged here.
+foreach end $hold_ends {
+    lassign $end pin slack clock
+    set name [get_full_name $pin]
+    if {$clock ne "clk"} {
+        lappend hold_left [format "%s hold %.4f: clock %s, not judged with both corners loaded" $name $slack $clock]
+        continue
+    }
+    set room [get_property $pin slack_max]
+    if {$room eq "" || $room < $eco_setup_room} {
+        lappend hold_left [format "%s hold %.4f: setup slack %s, under %.2f ns" $name $slack $room $eco_setup_room]
+        continue
+    }
+    set net [get_nets -of_objects $pin]
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    if {![string match {*_p_odb__dbITerm} $iterm]} {
+        lappend hold_left [format "%s hold %.4f: not a cell pin" $name $slack]
+        continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+    }
+    set index [llength $hold_fixed]
+    insert_buffer -buffer_cell $eco_delay_cell -net $net -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    lappend hold_fixed [format "%s hold %.4f setup %.3f" $name $slack $room]
+}
+puts "eco: [llength $hold_fixed] hold endpoints under $eco_hold_margin ns given a delay cell"
+foreach line $hold_fixed { puts "  $line" }
+if {[llength $hold_left]} {
+    puts "eco: [llength $hold_left] hold endpoints under the margin left, too little setup room"
+    foreach line $hold_left { puts "  $line" }
+}
+
+# -----------------------------------------------------------------------------
+# Legalization of the new and resized cells only
+# -----------------------------------------------------------------------------
+
+set moved {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed_before $name]} {
+        lassign [dict get $placed_before $name] master status
+        if {$master eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+            continue
+        }
+    }
+    lappend moved $name
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco: [llength $moved] cells new or resized"
+
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+
+set changed 0
+dict for {name pins} [eco_net_signatures] {
+    if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne $pins} {
+        incr changed
+    }
+}
+puts "eco: $changed nets changed"
+
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+global_connect
+
+# -----------------------------------------------------------------------------
+# Routing of the changed nets and antennas
+# -----------------------------------------------------------------------------
+
+detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    remove_fillers
+    repair_antennas -iterations 1 -ratio_margin 10
+    filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+    global_connect
+    detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# -----------------------------------------------------------------------------
+# Result
+# -----------------------------------------------------------------------------
+
+eco_extract eco_after
+set after_figures [eco_summary after]
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} \
+    > $build/reports/eco_after_setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout} \
+    > $build/reports/eco_after_hold_fast.rpt
+
+set out [open $build/reports/eco.txt w]
+puts $out [format "before  slow setup %.3f ns, tns %.2f ns, fast hold %.4f ns" {*}$before_figures]
+puts $out [format "after   slow setup %.3f ns, tns %.2f ns, fast hold %.4f ns" {*}$after_figures]
+puts $out "cells new or resized: [llength $moved]"
+puts $out "nets changed: $changed"
+puts $out "hold endpoints given a delay cell: [llength $hold_fixed]"
+foreach line $hold_fixed { puts $out "  $line" }
+puts $out "hold endpoints under the margin left: [llength $hold_left]"
+foreach line $hold_left { puts $out "  $line" }
+close $out

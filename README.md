@@ -131,9 +131,12 @@ Single stages are `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`,
 hashes of the scripts, constraints and settings that it was built from and of
 its input stage, so a stage is redone only when the content of an input
 changed, not its date, and a build folder restored into a new checkout is
-reused. `make adopt-stamps` stamps a build made before the stamps. `make eco` runs
-the sizing ECO on the routed database (`flow/eco.tcl`), which is not part of
-the main line (runs/r17_region_duplicate_eco.rst).
+reused. `make adopt-stamps` stamps a build made before the stamps. The `route`
+stage ends with a timing ECO on the routed block (`flow/route_eco.tcl`) in
+the routing session: extraction as at sign-off, sizing and pin swapping on
+failing setup paths, a delay cell before each hold endpoint of `clk` under
+0.03 ns, and routing of the changed nets. The database before the ECO is
+kept as `build/flow/8_route_before_eco.odb`.
 
 `make views` writes the hand-off views from the final database: the LEF
 abstract, the scan-inserted netlist with its chain file, and for each corner
