@@ -229,7 +229,7 @@ $(VIEWS)/vdp.lef $(VIEWS)/vdp.v $(VIEWS)/vdp_chains.txt &: $(FINAL_DB) $(STAMPS)
 	VIEW_CORNER= $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views.log
 	@$(record_stamp)
 
-$(STAMPS)/views/%.hash: private reads := flow/views.tcl constraints/func.sdc constraints/shift.sdc
+$(STAMPS)/views/%.hash: private reads := flow/views.tcl flow/cut_resistances.tcl constraints/func.sdc constraints/shift.sdc
 $(STAMPS)/views/%.hash: private settings = THREADS=$(THREADS) VIEW_PARASITICS=$(or $(VIEW_PARASITICS),extract)
 
 # The abstract against the database, the pin table of the integration notes,
