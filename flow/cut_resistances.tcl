@@ -5,8 +5,7 @@
 # The stages' wire settings (setRC.tcl, scale_wire_rc) write their via
 # resistances into the database, a tenth of the kit's. The cut layers get
 # the kit's values from its technology LEF again before extraction, as the
-# sign-off extraction sets them. flow/route_eco.tcl holds the same
-# procedure as eco_cut_resistances.
+# sign-off extraction sets them.
 proc kit_cut_resistances {} {
     set stream [open $::platform_dir/lef/sg13g2_tech.lef]
     set lines [split [read $stream] "\n"]

@@ -10,8 +10,9 @@
 # back.
 #
 # One round:
-#   1. extract the routed block as sign-off does (the kit's rules, nominal,
-#      one SPEF for every corner) and time both corners on it;
+#   1. extract the routed block as sign-off does (the kit's rules and cut
+#      resistances, capacitance scaled by 1.12 at the slow corner and 0.88
+#      at the fast one) and time both corners on it;
 #   2. size up and swap pins on failing setup paths (no new nets);
 #   3. put a delay cell before every hold endpoint under the hold margin,
 #      where the endpoint's setup slack leaves room for it;
@@ -29,45 +30,32 @@ set eco_setup_room    0.50
 set eco_delay_cell    sg13g2_dlygate4sd1_1
 set eco_rules         $platform_dir/IHP_rcx_patterns.rules
 
-# The stages' wire settings (setRC.tcl, scale_wire_rc) write their via
-# resistances into the database, a tenth of the kit's. The cut layers get
-# the kit's values from its technology LEF again before extraction, as the
-# sign-off extraction sets them.
-proc eco_cut_resistances {} {
-    set stream [open $::platform_dir/lef/sg13g2_tech.lef]
-    set lines [split [read $stream] "\n"]
-    close $stream
-    set found 0
-    set layer ""
-    set cut 0
-    foreach line $lines {
-        regsub {#.*} $line {} line
-        if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
-            set layer $name
-            set cut 0
-        } elseif {[regexp {^\s*TYPE\s+CUT} $line]} {
-            set cut 1
-        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-            set tech_layer [[ord::get_db_tech] findLayer $layer]
-            if {$tech_layer ne "NULL"} {
-                $tech_layer setResistance $ohms
-                incr found
-            }
-            set cut 0
-        }
-    }
-    if {$found < 6} {
-        error "route_eco: found the resistance of $found cut layers in the technology LEF, expected 6 or more"
-    }
-}
+source flow/cut_resistances.tcl
+
+# Sign-off extracts once with the kit's rules and cut resistances and scales
+# the capacitance of the slow corner's SPEF by 1.12 and the fast corner's by
+# 0.88 through its C_UNIT. The ECO times the block the same way: read with
+# one nominal SPEF for both corners, r21's routing read -0.649 ns of setup
+# where sign-off read -0.988 ns.
+set eco_cap_scale {slow 1.12 fast 0.88}
 
 proc eco_extract {name} {
-    global build eco_rules
-    eco_cut_resistances
+    global build eco_rules eco_cap_scale
+    kit_cut_resistances
     extract_parasitics -ext_model_file $eco_rules
     write_spef $build/$name.spef
+    set stream [open $build/$name.spef]
+    set text [read $stream]
+    close $stream
     foreach corner $::corners {
-        read_spef -corner $corner $build/$name.spef
+        set scale [dict get $eco_cap_scale $corner]
+        if {[regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" scaled] != 1} {
+            error "route_eco: $build/$name.spef has no '*C_UNIT 1 PF' line to scale"
+        }
+        set stream [open $build/${name}_$corner.spef w]
+        puts -nonewline $stream $scaled
+        close $stream
+        read_spef -corner $corner $build/${name}_$corner.spef
     }
 }
 
@@ -203,7 +191,12 @@ foreach inst $locked {
 check_placement -verbose
 puts "eco: [llength $moved] cells new or resized"
 
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+# The routes of the unchanged nets are restored from the guides, which
+# detailed routing has changed, and incremental routing then reported
+# congestion (GRT-0116) after the sizing ECO of a trial on r21's routing,
+# where global routing had ended with none. The changed nets are routed in
+# detail all the same, and detailed routing judges the result.
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 
 set changed 0
 dict for {name pins} [eco_net_signatures] {

@@ -46,11 +46,11 @@ set mode       [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func
 set parasitics [expr {[info exists ::env(VIEW_PARASITICS)] ? $::env(VIEW_PARASITICS) : "extract"}]
 set database   $build/9_final.odb
 
-# Corner   stdcell Liberty                   SRAM suffix        supply
+# Corner   stdcell Liberty                   SRAM suffix        supply  RC scale
 set corner_files {
-    slow   {sg13g2_stdcell_slow_1p08V_125C   _slow_1p08V_125C   1.08}
-    typ    {sg13g2_stdcell_typ_1p20V_25C     _typ_1p20V_25C     1.20}
-    fast   {sg13g2_stdcell_fast_1p32V_m40C   _fast_1p32V_m55C   1.32}
+    slow   {sg13g2_stdcell_slow_1p08V_125C   _slow_1p08V_125C   1.08    1.12}
+    typ    {sg13g2_stdcell_typ_1p20V_25C     _typ_1p20V_25C     1.20    1.00}
+    fast   {sg13g2_stdcell_fast_1p32V_m40C   _fast_1p32V_m55C   1.32    0.88}
 }
 
 if {$corner ne "" && ![dict exists $corner_files $corner]} {
@@ -231,7 +231,7 @@ if {$corner eq ""} {
 # Corner views
 # =============================================================================
 
-lassign [dict get $corner_files $corner] cells macro supply
+lassign [dict get $corner_files $corner] cells macro supply rc_scale
 set spef  $views/vdp_$corner.spef
 set model [expr {$mode eq "func" ? "$views/vdp_$corner.lib" : "$views/vdp_${mode}_$corner.lib"}]
 set modes {func shift}
@@ -283,16 +283,14 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # -----------------------------------------------------------------------------
 
-# The platform's rules hold one nominal corner, and sign-off times every
-# corner on that one extraction, with the kit's cut resistances (the SPEF of
-# r21's sign-off is the same for all three corners). The views' SPEF is
-# extracted the same way, so that the views time the block as sign-off
-# does. Until r21 the slow and fast SPEF were scaled by 1.12 and 0.88, and
-# the vias kept the tenth of the kit's resistance that the stages' wire
-# settings write into the database. Placement estimates stand in for
-# extraction only when testing on a database that is not routed yet, and
-# they follow the propagated clocks, since clock nets of an ideal clock
-# get none.
+# The platform's rules hold one nominal corner. Sign-off extracts once, with
+# the kit's cut resistances, and scales the capacitance of the slow corner's
+# SPEF by 1.12 and the fast corner's by 0.88 (its C_UNIT). The views' SPEF is
+# extracted and scaled the same way. Until r21 the vias kept the tenth of
+# the kit's resistance that the stages' wire settings write into the
+# database. Placement estimates stand in for extraction only when testing on
+# a database that is not routed yet, and they follow the propagated clocks,
+# since clock nets of an ideal clock get none.
 if {$parasitics eq "estimate"} {
     source $platform_dir/setRC.tcl
     estimate_parasitics -placement
@@ -306,6 +304,7 @@ if {$parasitics eq "estimate"} {
     kit_cut_resistances
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $rules
+    adjust_rc -cc_factor $rc_scale -gndc_factor $rc_scale
     write_spef $spef
     require_view $spef {\*D_NET}
     read_spef $spef
