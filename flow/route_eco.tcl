@@ -10,15 +10,16 @@
 # back.
 #
 # One round:
-#   1. extract the routed block as sign-off does (the kit's rules and cut
-#      resistances, capacitance scaled by 1.12 at the slow corner and 0.88
-#      at the fast one) and time both corners on it;
+#   1. extract the saved routed block as sign-off does (the kit's rules and
+#      cut resistances, capacitance scaled by 1.12 at the slow corner and
+#      0.88 at the fast one), in a session of its own (flow/extract.tcl),
+#      and time both corners on it;
 #   2. size up and swap pins on failing setup paths (no new nets);
 #   3. put a delay cell before every hold endpoint under the hold margin,
 #      where the endpoint's setup slack leaves room for it;
 #   4. legalize only the new and resized cells, route the changed nets
 #      inside the same detailed routing, repair antennas as before;
-#   5. extract again and report.
+#   5. save the routed database, extract it again and report.
 #
 # Hold: the scan links from the multiply units' gated E2 registers to
 # ungated registers read +0.100 ns at the hold stage and +0.03 ns or more at
@@ -28,10 +29,6 @@
 set eco_hold_margin   0.03
 set eco_setup_room    0.50
 set eco_delay_cell    sg13g2_dlygate4sd1_1
-set eco_rules         $platform_dir/IHP_rcx_patterns.rules
-
-source flow/cut_resistances.tcl
-
 # Sign-off extracts once with the kit's rules and cut resistances and scales
 # the capacitance of the slow corner's SPEF by 1.12 and the fast corner's by
 # 0.88 through its C_UNIT. The ECO times the block the same way: read with
@@ -39,18 +36,27 @@ source flow/cut_resistances.tcl
 # where sign-off read -0.988 ns.
 set eco_cap_scale {slow 1.12 fast 0.88}
 
-proc eco_extract {name} {
-    global build eco_rules eco_cap_scale
-    kit_cut_resistances
-    extract_parasitics -ext_model_file $eco_rules
-    write_spef $build/$name.spef
-    set stream [open $build/$name.spef]
+# Extracts a saved stage in a session of its own, since extraction rewrites
+# the wires of the database in memory (flow/extract.tcl), and reads the
+# SPEF scaled for each corner.
+proc eco_extract {stage name} {
+    global build eco_cap_scale
+    set spef $build/$name.spef
+    file delete $spef
+    file mkdir $build/logs
+    exec env EXTRACT_DB=$build/$stage.odb EXTRACT_SPEF=$spef \
+        openroad -exit -no_init -threads $::env(THREADS) flow/extract.tcl \
+        > $build/logs/extract_$name.log 2>@1
+    if {![file isfile $spef]} {
+        error "route_eco: the extraction of $stage wrote no $spef"
+    }
+    set stream [open $spef]
     set text [read $stream]
     close $stream
     foreach corner $::corners {
         set scale [dict get $eco_cap_scale $corner]
         if {[regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" scaled] != 1} {
-            error "route_eco: $build/$name.spef has no '*C_UNIT 1 PF' line to scale"
+            error "route_eco: $spef has no '*C_UNIT 1 PF' line to scale"
         }
         set stream [open $build/${name}_$corner.spef w]
         puts -nonewline $stream $scaled
@@ -82,8 +88,7 @@ proc eco_net_signatures {} {
     return $signatures
 }
 
-define_process_corner -ext_model_index 0 X
-eco_extract eco_before
+eco_extract 8_route_before_eco eco_before
 set before_figures [eco_summary before]
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} \
     > $build/reports/eco_before_setup_slow.rpt
@@ -161,7 +166,7 @@ foreach end $hold_ends {
 puts "eco: [llength $hold_fixed] hold endpoints under $eco_hold_margin ns given a delay cell"
 foreach line $hold_fixed { puts "  $line" }
 if {[llength $hold_left]} {
-    puts "eco: [llength $hold_left] hold endpoints under the margin left, too little setup room"
+    puts "eco: [llength $hold_left] hold endpoints under the margin left, each with its reason"
     foreach line $hold_left { puts "  $line" }
 }
 
@@ -226,7 +231,8 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 # Result
 # -----------------------------------------------------------------------------
 
-eco_extract eco_after
+save_stage 8_route
+eco_extract 8_route eco_after
 set after_figures [eco_summary after]
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} \
     > $build/reports/eco_after_setup_slow.rpt
