@@ -36,6 +36,9 @@ r18    fbecce5 / 6e62c96           sign-off        -1.026    -75.74     (-0.007)
 r19    fbecce5 / effeee4           global route    stopped   --         --               10        --     --
 r20    fbecce5 / 5f05f92           sign-off        -0.789    -72.83     (-0.012)         0         clean  971,047
 r21    fbecce5 / 0b84989           sign-off        -0.988    -73.64     (-0.007)         0         clean  968,686
+r22    fbecce5 / 2575eae           sign-off        -0.502    -44.85     (0.030)          0         4      971,295
+r23    fbecce5 / d508d25           sign-off        -0.623    -43.33     (0.027)          0         2      971,288
+r24    fbecce5 / 039bded           sign-off        -0.502    -44.79     (0.030)          0         clean  971,295
 =====  ==========================  ==============  ========  =========  ===============  ========  =====  ==========
 
 runs/signoff.csv holds the figures that sign-off's record check compares
@@ -64,5 +67,8 @@ against. It is written by ``signoff run signoff/vdp.toml --record``.
 - r19_e3_selects_hold_margin.rst: the E3 aligner selects repaired inside placement; placed at 46.03% and stopped at global route
 - r20_hold_margin.rst: r18's placement and tree with a hold margin of 0.10 ns; hold still missed on the same scan links
 - r21_hold_at_global_route.rst: hold repaired again at global route; the electrical check passes, the scan links still miss hold; the run of release 1.0
+- r22_route_eco.rst: the timing ECO in the routing session; setup -0.988 to -0.502 ns and hold closed, minimum-area patches lost to the extraction
+- r23_operand_clock_lag.rst: the operand registers' clock gates one buffer later; better before the ECO, worse after it, not taken
+- r24_route_eco_whole_wires.rst: the ECO with extraction in a session of its own; routing and DRC clean, only setup open
 - readback.rst: the hand-off views read back against the block (r13 and r18)
 - drc_extra_r13.rst: the kit's extra DRC rules on r13's GDS
