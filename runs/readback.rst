@@ -1,6 +1,6 @@
-=====================================================================
-readback: Hand-off views of r13, r18 and r21 read back as the chip
-=====================================================================
+==========================================================================
+readback: Hand-off views of r13, r18, r21 and r24 read back as the chip
+==========================================================================
 
 1. Setup
 ========
@@ -28,7 +28,8 @@ For each port it gives the worst setup and hold slack of the paths from an
 input or to an output, and ``scripts/readback_compare.py`` sets two reports
 side by side by port group. Sections 2 to 5 cover r13, on whose views the
 faults of the view script were found. Section 6 gives the read-back of
-r18 with the same scripts, and section 7 that of r21, the release run.
+r18 with the same scripts, section 7 that of r21, and section 8 that of
+r24, the run of release 1.1.
 
 2. Abstract of r13
 ==================
@@ -278,8 +279,8 @@ integration notes of r18 asked the chip for that margin. The AXI4-Lite inputs re
 up to 0.017 ns worse in hold in the model (fast corner), which errs on the
 safe side.
 
-7. Read-back of r21
-===================
+7. Read-back of r21 (history)
+=============================
 
 7.1 Views and abstract
 ----------------------
@@ -366,16 +367,129 @@ Every figure is within 0.005 ns of r18's and has the same sign, and the
 causes of section 4 were not traced again on r21. Over every input the
 model reads at most 0.282 ns better in hold at the slow corner, 0.159 ns at
 typical and 0.093 ns at fast, each time on ``rst_ctrl_n`` in the shift
-mode. The integration notes ask the chip for that margin. The AXI4-Lite
-inputs read up to 0.015 ns worse in hold in the model at the fast corner
+mode. The integration notes of r21 asked the chip for that margin. The
+AXI4-Lite inputs read up to 0.015 ns worse in hold in the model at the fast
+corner (``axi_araddr[3]``), which errs on the safe side.
+
+8. Read-back of r24
+===================
+
+8.1 Views and abstract
+----------------------
+
+The views of r24 were written from its routed database (``9_final.odb``)
+by the flow of 039bded at 8 threads, as part of ``make signoff``. After
+that run, ``make check-views`` checked the abstract and ``make readback``
+timed the block and model sides of every corner in both modes, with the
+scripts of the same commit. The boundary side was not run.
+
+One step of the views differs from r21. ``flow/views.tcl`` now restores
+the kit's via resistances from the technology LEF before extraction
+(``flow/cut_resistances.tcl``), as sign-off's extraction does. Up to r21
+the extraction ran on the cut resistances held in the database, which the
+stages' wire settings set to a tenth of the kit's (2 ohm against 20 ohm on
+Via1 to Via4, in the final databases of both r21 and r24). The capacitance
+is still scaled by 1.12 at the slow corner and 0.88 at the fast corner, as
+sign-off scales it.
+
+The restored values did not show in the extracted resistance. In the slow
+SPEF of the views, 44,699 nets have the same capacitance and the same
+number of resistor segments on r21 and r24, and only 6 of them differ in
+resistance, by at most 0.554 ohm. Why the restore did not reach the
+extraction was not traced.
+
+The abstract check passed (``reports/check_lef.txt``) with the same
+outline, pins and supply shapes as on r21 and no layer above TopMetal1:
+
+::
+
+   outline  LEF (2064.0, 1290.0), origin (0.0, 0.0), die 2064.0 x 1290.0
+   signal   458 in the LEF, 458 in the database, 0 moved
+   supply   VDD power, 120 shapes on TopMetal1
+   supply   VSS ground, 123 shapes on TopMetal1
+   PASS
+
+A count of the shapes per layer in the GDS of r24 (KLayout in batch mode)
+finds none on TopMetal2 (134) and none with the fill datatype (22) on any
+layer.
+
+8.2 Port timing
+---------------
+
+The chain file traced eight chains, seven of 586 flip-flops and one of 585
+(chain 4), with only chain 0 inverting. Its order is equal, chain by chain,
+to the stitched list in ``reports/scan_chains.txt``. The reference
+registers are those that sign-off of r24 picks, and they gave these clock
+arrivals in ns at the ``clk`` pin:
+
+======  ===============  ===============
+Corner  clk, early/late  clk_ctrl
+======  ===============  ===============
+slow    1.828 / 2.020    1.813 / 2.004
+typ     1.161 / 1.283    1.167 / 1.289
+fast    0.785 / 0.868    0.796 / 0.880
+======  ===============  ===============
+
+The ``clk`` reference register differs from r21's at every corner. Of the
+arrivals, only the early clk_ctrl arrival at the typical corner moved, from
+1.166 ns on r21.
+
+The table gives the worst slack of each port group of r24 at the slow
+corner in the functional mode, in ns, from the block and from the model
+(``reports/readback/compare_func_slow.txt``). ``scan_en`` and
+``scan_mode`` are timed on neither side and are left out.
+
+==================  =====  ===========  ===========  ==========  ==========
+Ports               Count  Setup block  Setup model  Hold block  Hold model
+==================  =====  ===========  ===========  ==========  ==========
+bundle inputs       161    +1.665       +1.699       +0.667      +0.845
+``clk_ctrl_en``     1      +1.731       +1.763       +1.406      +1.554
+DMA inputs          85     +0.311       +0.470       +0.188      +0.349
+AXI4-Lite inputs    65     +6.559       +6.463       +0.343      +0.356
+``scan_in``         8      +1.613       +1.988       +0.274      +0.442
+resets              2      +3.845       +3.651       none        none
+``bundle_ready``    1      +2.687       +2.682       +0.512      +0.507
+flags               17     +2.755       +2.739       +0.338      +0.341
+DMA outputs         66     +2.701       +2.682       +0.535      +0.531
+AXI4-Lite outputs   41     +6.310       +6.292       +0.471      +0.475
+``scan_out``        8      +3.792       +3.773       +0.448      +0.453
+==================  =====  ===========  ===========  ==========  ==========
+
+The table gives the largest difference of r24, model less block, over the
+ports of each class at each corner, taken port by port from
+``reports/readback/block_*.txt`` and ``model_*.txt``. A positive figure
+means that the model reads better than the block.
+
+==========================================  ==============  ==============  ==============
+Class, check                                slow            typ             fast
+==========================================  ==============  ==============  ==============
+Outputs, setup (func)                       -0.025          -0.033          -0.033
+Outputs, hold (func)                        +0.011          +0.021          +0.026
+Core inputs, setup (func)                   +0.159          +0.111          +0.083
+Core inputs, hold (func)                    +0.210          +0.117          +0.064
+AXI4-Lite inputs, setup (func)              -0.106          -0.054          -0.026
+``scan_in``, setup (func)                   +0.375          +0.329          +0.304
+Resets, bound (func)                        -0.399          -0.237          -0.135
+Resets, hold (shift)                        +0.282          +0.159          +0.093
+``scan_in``, hold (shift)                   +0.271          +0.155          +0.092
+==========================================  ==============  ==============  ==============
+
+Every figure of the table is within 0.001 ns of r21's. Port by port, the block and
+model figures of r24 are within 0.007 ns of r21's on both sides. The six
+comparisons ended without a fault (``DONE``), and ``make readback``
+returned 0. The causes of section 4 were not traced again on r24. Over every input the model reads at most
+0.282 ns better in hold at the slow corner, 0.159 ns at typical and
+0.093 ns at fast, each time on ``rst_ctrl_n`` in the shift mode. The
+integration notes ask the chip for that margin. The AXI4-Lite inputs read
+up to 0.015 ns worse in hold in the model at the fast corner
 (``axi_araddr[3]``), which errs on the safe side.
 
 
-8. Not checked
+9. Not checked
 ==============
 
 The views have not been read by another timer or router. The shift models
-were compared in the shift mode only. On r18 and r21 the boundary side was
-not run, so the boundary constraints were not checked apart from the
-models. The fast SRAM model is characterised at -55 C, so the fast figures
+were compared in the shift mode only. On r18, r21 and r24 the boundary
+side was not run, so the boundary constraints were not checked apart from
+the models. The fast SRAM model is characterised at -55 C, so the fast figures
 that pass through the SRAMs are estimates.
