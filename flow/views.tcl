@@ -286,11 +286,10 @@ set_propagated_clock [all_clocks]
 # The platform's rules hold one nominal corner. Sign-off extracts once, with
 # the kit's cut resistances, and scales the capacitance of the slow corner's
 # SPEF by 1.12 and the fast corner's by 0.88 (its C_UNIT). The views' SPEF is
-# extracted and scaled the same way. Until r21 the vias kept the tenth of
-# the kit's resistance that the stages' wire settings write into the
-# database. Placement estimates stand in for extraction only when testing on
-# a database that is not routed yet, and they follow the propagated clocks,
-# since clock nets of an ideal clock get none.
+# extracted and scaled the same way. Placement estimates stand in for
+# extraction only when testing on a database that is not routed yet, and
+# they follow the propagated clocks, since clock nets of an ideal clock get
+# none.
 if {$parasitics eq "estimate"} {
     source $platform_dir/setRC.tcl
     estimate_parasitics -placement

@@ -70,5 +70,5 @@ against. It is written by ``signoff run signoff/vdp.toml --record``.
 - r22_route_eco.rst: the timing ECO in the routing session; setup -0.988 to -0.502 ns and hold closed, minimum-area patches lost to the extraction
 - r23_operand_clock_lag.rst: the operand registers' clock gates one buffer later; better before the ECO, worse after it, not taken
 - r24_route_eco_whole_wires.rst: the ECO with extraction in a session of its own; routing and DRC clean, only setup open
-- readback.rst: the hand-off views read back against the block (r13 and r18)
+- readback.rst: the hand-off views read back against the block (r13, r18, r21 and r24)
 - drc_extra_r13.rst: the kit's extra DRC rules on r13's GDS

@@ -46,3 +46,23 @@ four times. The extra rules remain unchecked on every run, r11's four
 finished decks aside; ``signoff/drc_extra.toml`` keeps the run for a machine
 that can give it a day. Density is not checked in the block: it carries no
 fill, and the chip checks density over the whole die after its fill.
+
+4. r21's GDS
+============
+
+``signoff run signoff/drc_extra.toml --only drc -j 2`` on r21's GDS, started
+at 22:37 UTC beside the routing runs of r22 to r24. The split decks with the
+extra rules ended clean:
+
+======================================  ============  ========
+Deck                                    Time          Markers
+======================================  ============  ========
+Wells, run with the extra rules         9 minutes     0
+Front end, run with the extra rules     7 minutes     0
+Back end, run with the extra rules      7 minutes     0
+Extra rules (sg13g2_maximal), flat,     not finished  --
+one thread                              after 3 h 38
+======================================  ============  ========
+
+The flat deck had used one core for 3 hours 38 minutes at 02:19 UTC and
+was left running; its result is not part of any record.

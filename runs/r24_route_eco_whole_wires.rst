@@ -96,7 +96,17 @@ The loop report reads -0.478 ns on the views' slow SPEF, 29.6 cell stages
 on the mean of the 50 worst paths, 6.59 ns of cell delay and 0.10 ns of
 wire: the loop is bound by its logic depth, not by its wires.
 
-5. Decision
+5. Views
+========
+
+The views restore the kit's via resistances before extraction since
+5c61d3c. Against r21's views the extracted resistance changed by at most
+0.554 ohm on 6 of 44,699 compared nets (runs/readback.rst, section 8), so
+the earlier note that the views of r21 carried a tenth of the kit's via
+resistance does not hold; the extraction takes its via resistance from
+elsewhere, which was not traced.
+
+6. Decision
 ===========
 
 r24 replaces r21 as the best routed run. The hold misses are closed at
