@@ -16,17 +16,18 @@ passed=0
 failed=0
 
 # Stand-in for openroad
-# It writes every database that the stage script saves and fails when the
-# database it loads is missing.
+# It writes every database that the stage script and the flow scripts it
+# sources save, and fails when the database it loads is missing.
 fake=$scratch/openroad
 cat > "$fake" <<'EOF'
 #!/usr/bin/env bash
 script=${!#}
 name=$(basename "$script" .tcl)
+sources="$script $(sed -n 's/^[[:space:]]*source \(flow\/[0-9a-z_]*\.tcl\).*/\1/p' "$script")"
 for input in $(sed -n 's/^[[:space:]]*load_stage \([0-9a-z_]*\).*/\1/p' "$script"); do
     [ -f "$FLOW_BUILD/$input.odb" ] || { echo "openroad: $input.odb missing for $name"; exit 1; }
 done
-outputs=$(sed -n 's/^[[:space:]]*save_stage \([0-9a-z_]*\).*/\1/p' "$script" | sort -u)
+outputs=$(cat $sources | sed -n 's/^[[:space:]]*save_stage \([0-9a-z_]*\).*/\1/p' | sort -u)
 [ -n "$outputs" ] || { echo "openroad: $script saves no stage"; exit 1; }
 for output in $outputs; do
     echo "$name THREADS=$THREADS" > "$FLOW_BUILD/$output.odb"
