@@ -122,9 +122,9 @@ by side (the flow at 8 threads, the bench at 4 jobs), each with a log in
 coverage and mutants, the four-state check, the RTL bench from random
 initial values, synthesis through placement with the floorplan and scan
 check, the early sign-off on the placed database and the scan shift
-simulation. In a clean checkout of release 1.0 with an empty HOME it took
-21 minutes (1,271 s) and passed 7 of 7, and its placement equals that of
-r18 and r21 (888,586 um2). Every recorded figure uses 8 threads, because
+simulation. In a clean checkout of ba30624 (release 1.1 but for this
+paragraph) with an empty HOME it took 18 minutes (1,093 s) and passed 7 of
+7, and its placement equals that of r18, r21 and r24 (888,586 um2). Every recorded figure uses 8 threads, because
 placements at other counts differ.
 
 Single stages are `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`,
