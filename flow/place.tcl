@@ -9,11 +9,12 @@ load_stage 4_pdn
 # Global placement
 # -----------------------------------------------------------------------------
 
-# No placement region: a region for the forwarding loop, the register file
-# and the operand registers (r14 to r17) pulled the units' operand wires out
-# of it, raised the wire length at the second timing-driven pass from 3.4 to
-# 5.1 m, and brought 166 long wires and 95,000 um2 more repair buffers (r17
-# against r13). Its loop slack at placement was no better than without it.
+# The forwarding loop's ALUs, late mux legs and operand registers are placed
+# in one region for global placement (flow/cluster.tcl). The first region
+# (r14 to r17) also held the register file, the selects and the whole mux,
+# 210,000 um2 of cells at 36% of the region, and gave no better loop slack
+# than no region; this one holds only the loop, 108,700 um2 at 30%, and
+# took placement from -0.397 ns (r24) to -0.118 ns (r30).
 
 # Timing-driven placement runs repair_design inside, and its rebuffering
 # stopped with RSZ-2008 (wire step options empty) on the outputs of
@@ -25,9 +26,11 @@ set held_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_scratchpa
 if {[llength $held_nets] < 12} {
     error "found [llength $held_nets] output nets of the E3 aligner selects, expected 12 or more"
 }
+source flow/cluster.tcl
 set_dont_touch $held_nets
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 unset_dont_touch $held_nets
+remove_cluster
 
 # -----------------------------------------------------------------------------
 # Scan chains
