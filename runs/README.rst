@@ -39,6 +39,15 @@ r21    fbecce5 / 0b84989           sign-off        -0.988    -73.64     (-0.007)
 r22    fbecce5 / 2575eae           sign-off        -0.502    -44.85     (0.030)          0         4      971,295
 r23    fbecce5 / d508d25           sign-off        -0.623    -43.33     (0.027)          0         2      971,288
 r24    fbecce5 / 039bded           sign-off        -0.502    -44.79     (0.030)          0         clean  971,295
+r25    fbecce5 / 55557cf, trial    placement       -0.400    -29.50     0.177 (0.059)    not run   --     887,777
+r26    fbecce5 / 55557cf, trial    placement       -0.789    -67.96     0.067 (0.016)    not run   --     886,881
+r27    fbecce5 / 55557cf, trial    placement       stopped   --         --               not run   --     --
+r28    fbecce5 / 55557cf, trial    hold            -0.746    -168.41    0.085 (-0.159)   not run   --     956,383
+r29    fbecce5 / 55557cf, trial    routed ECO      -0.607    -60.10     --               0         --     --
+r30    fbecce5 / 55557cf, trial    routed ECO      -0.406    -20.20     --               0         --     975,360
+r31    fbecce5 / 55557cf, trial    placement       -1.100    -244.93    -0.015 (0.034)   not run   --     851,511
+r32    fbecce5 / 55557cf, trial    placement       -0.397    -406.64    --               not run   --     883,197
+r33    fbecce5 / 55557cf, trial    routed ECO      -0.615    -53.68     --               0         --     --
 =====  ==========================  ==============  ========  =========  ===============  ========  =====  ==========
 
 runs/signoff.csv holds the figures that sign-off's record check compares
@@ -70,5 +79,6 @@ against. It is written by ``signoff run signoff/vdp.toml --record``.
 - r22_route_eco.rst: the timing ECO in the routing session; setup -0.988 to -0.502 ns and hold closed, minimum-area patches lost to the extraction
 - r23_operand_clock_lag.rst: the operand registers' clock gates one buffer later; better before the ECO, worse after it, not taken
 - r24_route_eco_whole_wires.rst: the ECO with extraction in a session of its own; routing and DRC clean, only setup open
+- r25_r33_closure_trials.rst: placement weight and density, the loop region at 40% and 30%, tree leaves, a second ECO round, power recovery and the ECO's parasitics for changed nets, each on r24's databases; what limits the loop
 - readback.rst: the hand-off views read back against the block (r13, r18, r21 and r24)
 - drc_extra_r13.rst: the kit's extra DRC rules on r13's GDS
