@@ -15,11 +15,13 @@
 #      0.88 at the fast one), in a session of its own (flow/extract.tcl),
 #      and time both corners on it;
 #   2. size up and swap pins on failing setup paths (no new nets);
-#   3. put a delay cell before every hold endpoint under the hold margin,
+#   3. put a buffer beside the driver of every net whose slew comes within
+#      10% of the limit;
+#   4. put a delay cell before every hold endpoint under the hold margin,
 #      where the endpoint's setup slack leaves room for it;
-#   4. legalize only the new and resized cells, route the changed nets
+#   5. legalize only the new and resized cells, route the changed nets
 #      inside the same detailed routing, repair antennas as before;
-#   5. save the routed database, extract it again and report.
+#   6. save the routed database, extract it again and report.
 #
 # Hold: the scan links from the multiply units' gated E2 registers to
 # ungated registers read +0.100 ns at the hold stage and +0.03 ns or more at
@@ -29,6 +31,8 @@
 set eco_hold_margin   0.03
 set eco_setup_room    0.50
 set eco_delay_cell    sg13g2_dlygate4sd1_1
+set eco_slew_fraction 0.90
+set eco_slew_buffer   sg13g2_buf_8
 # Sign-off extracts once with the kit's rules and cut resistances and scales
 # the capacitance of the slow corner's SPEF by 1.12 and the fast corner's by
 # 0.88 through its C_UNIT. The ECO times the block the same way: read with
@@ -97,6 +101,25 @@ report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# Slew at the slow corner on every signal net, read before any change
+set slew_limit [expr {[rsz::default_max_slew] * 1e9 * $eco_slew_fraction}]
+set slew_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} continue
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        foreach slew [list [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]] {
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+    }
+    if {$worst > $slew_limit} {
+        lappend slew_nets [list [$net getName] $worst]
+    }
+}
+
 set placed_before [dict create]
 foreach inst [$block getInsts] {
     dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
@@ -113,6 +136,35 @@ global_route -start_incremental
 # Buffering inside incremental routing stopped with RSZ-0074 on the routed
 # r11 block, so no move here adds a net.
 repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap" -verbose
+
+# -----------------------------------------------------------------------------
+# Slew: a buffer beside the driver of each net near the limit
+# -----------------------------------------------------------------------------
+
+# Detailed routing can take a net well beyond its global route. On r34 the
+# xnor2_1 _085929_ drove a two-pin net into the memory channel at 2.54 ns of
+# slew (limit 2.507 ns) where global routing had estimated 1.32 ns, and the
+# repair at global route had left it.
+set slew_fixed {}
+foreach entry $slew_nets {
+    lassign $entry name slew
+    set net    [$block findNet $name]
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found x y
+    if {!$found} {
+        set box [[$driver getInst] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+    }
+    set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+    set index [llength $slew_fixed]
+    insert_buffer -buffer_cell $eco_slew_buffer -net [get_nets $name] -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    lappend slew_fixed [format "%s slew %.3f ns, %d loads" $name $slew [llength $loads]]
+}
+puts "eco: [llength $slew_fixed] nets over [format %.3f $slew_limit] ns of slew given a buffer"
+foreach line $slew_fixed { puts "  $line" }
 
 # -----------------------------------------------------------------------------
 # Hold: one delay cell before each endpoint under the margin
@@ -244,6 +296,8 @@ puts $out [format "before  slow setup %.3f ns, tns %.2f ns, fast hold %.4f ns" {
 puts $out [format "after   slow setup %.3f ns, tns %.2f ns, fast hold %.4f ns" {*}$after_figures]
 puts $out "cells new or resized: [llength $moved]"
 puts $out "nets changed: $changed"
+puts $out "nets given a slew buffer: [llength $slew_fixed]"
+foreach line $slew_fixed { puts $out "  $line" }
 puts $out "hold endpoints given a delay cell: [llength $hold_fixed]"
 foreach line $hold_fixed { puts $out "  $line" }
 puts $out "hold endpoints under the margin left: [llength $hold_left]"
