@@ -675,12 +675,20 @@ Each slot's operand registers exist twice. The ALU copy drives the slot's
 ALU alone, and the unit copy drives the multiplier and SAD unit (slots 0 and
 1) or the shifter, the memory address and the store data (slots 2 and 3).
 Both load the same forwarding mux output, so they hold the same value in
-every cycle. Timing-driven global placement forms the cluster; the flow
-sets no region for it. A placement region that held both copies, the
-register file and every gate between a register file entry or a result
-register and an operand register input was tried on r14 to r17: it drew the
-units' operand wires out of the region, raised the wire length by half and
-added 95,000 um2 of repair buffers, with no better loop slack at placement.
+every cycle. Global placement holds the four ALUs, the late legs of the
+forwarding muxes (every gate between an ALU-copy output and an ALU-copy
+input) and both copies in one region in the middle of the logic, sized at
+30% from their cell area (108,700 um2, ``flow/cluster.tcl``). The region is
+removed before legalization. The register file, the forwarding selects and
+the early mux legs stay free, and on r35 the register file lies at the west
+edge of the logic with +1.599 ns on its read paths at the slow corner, so
+it is not part of the cluster as first planned. A first region that also
+held the register file and every gate between a register file entry or a
+result register and an operand register input was tried on r14 to r17. It
+drew the units' operand wires out of the region, raised the wire length by
+half and added 95,000 um2 of repair buffers, with no better loop slack at
+placement. The loop region at 40% of its cells' area did not converge
+(r27).
 
 10.5 Pins
 ---------

@@ -48,6 +48,8 @@ r30    fbecce5 / 55557cf, trial    routed ECO      -0.406    -20.20     --      
 r31    fbecce5 / 55557cf, trial    placement       -1.100    -244.93    -0.015 (0.034)   not run   --     851,511
 r32    fbecce5 / 55557cf, trial    placement       -0.397    -406.64    --               not run   --     883,197
 r33    fbecce5 / 55557cf, trial    routed ECO      -0.615    -53.68     --               0         --     --
+r34    fbecce5 / 3da4c53           sign-off        -0.405    -15.4      (0.032)          0         clean  975,360
+r35    fbecce5 / a448d8d           sign-off        -0.324    -15.28     (0.031)          0         clean  975,425
 =====  ==========================  ==============  ========  =========  ===============  ========  =====  ==========
 
 runs/signoff.csv holds the figures that sign-off's record check compares
@@ -80,5 +82,6 @@ against. It is written by ``signoff run signoff/vdp.toml --record``.
 - r23_operand_clock_lag.rst: the operand registers' clock gates one buffer later; better before the ECO, worse after it, not taken
 - r24_route_eco_whole_wires.rst: the ECO with extraction in a session of its own; routing and DRC clean, only setup open
 - r25_r33_closure_trials.rst: placement weight and density, the loop region at 40% and 30%, tree leaves, a second ECO round, power recovery and the ECO's parasitics for changed nets, each on r24's databases; what limits the loop
+- r34_r35_loop_region.rst: the loop region in the flow, the slew miss it brought into the memory channel and the ECO's slew buffers; setup -0.502 to -0.324 ns, the run of release 1.2
 - readback.rst: the hand-off views read back against the block (r13, r18, r21 and r24)
 - drc_extra_r13.rst: the kit's extra DRC rules on r13's GDS
