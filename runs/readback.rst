@@ -1,6 +1,6 @@
-==========================================================================
-readback: Hand-off views of r13, r18, r21 and r24 read back as the chip
-==========================================================================
+===============================================================================
+readback: Hand-off views of r13, r18, r21, r24 and r35 read back as the chip
+===============================================================================
 
 1. Setup
 ========
@@ -28,8 +28,8 @@ For each port it gives the worst setup and hold slack of the paths from an
 input or to an output, and ``scripts/readback_compare.py`` sets two reports
 side by side by port group. Sections 2 to 5 cover r13, on whose views the
 faults of the view script were found. Section 6 gives the read-back of
-r18 with the same scripts, section 7 that of r21, and section 8 that of
-r24, the run of release 1.1.
+r18 with the same scripts, section 7 that of r21, section 8 that of r24,
+the run of release 1.1, and section 9 that of r35, the run of release 1.2.
 
 2. Abstract of r13
 ==================
@@ -371,8 +371,8 @@ mode. The integration notes of r21 asked the chip for that margin. The
 AXI4-Lite inputs read up to 0.015 ns worse in hold in the model at the fast
 corner (``axi_araddr[3]``), which errs on the safe side.
 
-8. Read-back of r24
-===================
+8. Read-back of r24 (history)
+=============================
 
 8.1 Views and abstract
 ----------------------
@@ -480,16 +480,127 @@ comparisons ended without a fault (``DONE``), and ``make readback``
 returned 0. The causes of section 4 were not traced again on r24. Over every input the model reads at most
 0.282 ns better in hold at the slow corner, 0.159 ns at typical and
 0.093 ns at fast, each time on ``rst_ctrl_n`` in the shift mode. The
-integration notes ask the chip for that margin. The AXI4-Lite inputs read
-up to 0.015 ns worse in hold in the model at the fast corner
+integration notes of r24 asked the chip for that margin. The AXI4-Lite
+inputs read up to 0.015 ns worse in hold in the model at the fast corner
 (``axi_araddr[3]``), which errs on the safe side.
 
+9. Read-back of r35
+===================
 
-9. Not checked
-==============
+9.1 Views and abstract
+----------------------
+
+The views of r35 were written from its routed database (``9_final.odb``)
+by the flow of a448d8d at 8 threads, as part of ``make signoff``. After
+that run, ``make readback`` timed the block and model sides of every corner
+in both modes, and ``make check-views`` checked the abstract, with the
+scripts of the same commit. The boundary side was not run.
+
+The view script is that of r24, apart from its comments, so the extraction
+restores the kit's cut resistances and scales the capacitance as on r24.
+The database is not that of r24. Placement, clock tree, hold and global
+route come from r34, with the forwarding loop placed in its own region, and
+routing and the ECO are r35's own. The figures below therefore follow a new
+placement and clock tree, not the views' script.
+
+The abstract check passed (``reports/check_lef.txt``) with the same
+outline, pins and supply shapes as on r24 and no layer above TopMetal1:
+
+::
+
+   outline  LEF (2064.0, 1290.0), origin (0.0, 0.0), die 2064.0 x 1290.0
+   signal   458 in the LEF, 458 in the database, 0 moved
+   supply   VDD power, 120 shapes on TopMetal1
+   supply   VSS ground, 123 shapes on TopMetal1
+   PASS
+
+A count of the shapes per layer in the GDS of r35 (KLayout in batch mode,
+23,951,887 shapes in all) finds none on TopMetal2 (134) and none with the
+fill datatype (22) on any layer.
+
+9.2 Port timing
+---------------
+
+The chain file traced eight chains, seven of 586 flip-flops and one of 585
+(chain 4). Its order is equal, chain by chain, to the stitched list in
+``reports/scan_chains.txt``. Chains 0, 3, 4, 5 and 7 invert, against only
+chain 0 on r24, and the order differs from r24's in every chain, because
+the stitching follows the new placement. The chain of ``scan_in[0]`` now
+starts in the register file, and only that of ``scan_in[1]`` starts in the
+AXI4-Lite slave.
+
+The reference registers are those that sign-off of r35 picks, and they
+gave these clock arrivals in ns at the ``clk`` pin:
+
+======  ===============  ===============
+Corner  clk, early/late  clk_ctrl
+======  ===============  ===============
+slow    1.952 / 2.157    1.977 / 2.185
+typ     1.240 / 1.370    1.256 / 1.389
+fast    0.841 / 0.929    0.852 / 0.941
+======  ===============  ===============
+
+Both reference registers differ from r24's at every corner. The late
+arrivals are 0.137 ns (``clk``) and 0.181 ns (clk_ctrl) later than r24's at
+the slow corner.
+
+The table gives the worst slack of each port group of r35 at the slow
+corner in the functional mode, in ns, from the block and from the model
+(``reports/readback/compare_func_slow.txt``). ``scan_en`` and
+``scan_mode`` are timed on neither side and are left out.
+
+==================  =====  ===========  ===========  ==========  ==========
+Ports               Count  Setup block  Setup model  Hold block  Hold model
+==================  =====  ===========  ===========  ==========  ==========
+bundle inputs       161    +1.553       +1.596       +0.605      +0.798
+``clk_ctrl_en``     1      +2.030       +2.049       +1.147      +1.300
+DMA inputs          85     +0.274       +0.424       +0.290      +0.474
+AXI4-Lite inputs    65     +5.866       +5.799       +0.431      +0.452
+``scan_in``         8      +1.499       +1.876       +0.277      +0.466
+resets              2      +3.352       +3.188       none        none
+``bundle_ready``    1      +2.628       +2.639       +0.561      +0.541
+flags               17     +2.702       +2.694       +0.432      +0.429
+DMA outputs         66     +2.784       +2.794       +0.438      +0.420
+AXI4-Lite outputs   41     +6.241       +6.233       +0.527      +0.521
+``scan_out``        8      +3.519       +3.494       +0.429      +0.409
+==================  =====  ===========  ===========  ==========  ==========
+
+The table gives the largest difference of r35, model less block, over the
+ports of each class at each corner, taken port by port from
+``reports/readback/block_*.txt`` and ``model_*.txt``. A positive figure
+means that the model reads better than the block.
+
+==========================================  ==============  ==============  ==============
+Class, check                                slow            typ             fast
+==========================================  ==============  ==============  ==============
+Outputs, setup (func)                       -0.025          -0.037          -0.035
+Outputs, hold (func)                        -0.020          +0.023          +0.026
+Core inputs, setup (func)                   +0.150          +0.109          +0.086
+Core inputs, hold (func)                    +0.218          +0.120          +0.066
+AXI4-Lite inputs, setup (func)              -0.117          -0.057          -0.026
+``scan_in``, setup (func)                   +0.377          +0.336          +0.308
+Resets, bound (func)                        -0.373          -0.221          -0.124
+Resets, hold (shift)                        +0.318          +0.182          +0.113
+``scan_in``, hold (shift)                   +0.295          +0.164          +0.098
+==========================================  ==============  ==============  ==============
+
+Every figure of the table is within 0.036 ns of r24's. All but one keep
+the sign they had on r24. The exception is output hold at the slow corner,
+where ``bundle_ready`` reads 0.020 ns worse in the model, which errs on
+the safe side. The six comparisons ended without a fault (``DONE``). The
+causes of section 4 were not traced again on r35. Over every input the
+model reads at most 0.318 ns better in hold at the slow corner, 0.182 ns
+at typical and 0.113 ns at fast, each time on ``rst_ctrl_n`` in the shift
+mode, which is 0.036 ns, 0.023 ns and 0.020 ns more than on r24. The
+integration notes ask the chip for that margin. The AXI4-Lite inputs read
+up to 0.016 ns worse in hold in the model at the fast corner
+(``axi_arvalid``), which errs on the safe side.
+
+10. Not checked
+===============
 
 The views have not been read by another timer or router. The shift models
-were compared in the shift mode only. On r18, r21 and r24 the boundary
+were compared in the shift mode only. On r18, r21, r24 and r35 the boundary
 side was not run, so the boundary constraints were not checked apart from
 the models. The fast SRAM model is characterised at -55 C, so the fast figures
 that pass through the SRAMs are estimates.
