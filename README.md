@@ -69,13 +69,13 @@ operand registers apart, 860 um between slots 2 and 0 on r24. With it the
 loop read -0.118 ns at placement against -0.397 ns and -0.324 ns at
 sign-off against -0.486 ns, and the whole block -0.324 ns against
 -0.502 ns (r30, r34, r35). A region at 40% of the cells' area did not
-converge (r27). The region moved the register file to the west edge, and
-one net from above the SRAMs into the memory channel then routed round the
-macros at 2.54 ns of slew, over the 2.507 ns limit, where global routing had
-estimated 1.32 ns (r34). The routing stage's ECO now puts a buffer beside
+converge (r27). On the new placement one net from above the SRAMs into the
+memory channel routed round the macros at 2.54 ns of slew, over the
+2.507 ns limit, where global routing had estimated 1.32 ns (r34). The routing stage's ECO now puts a buffer beside
 the driver of every net within 10% of the slew limit on the extracted block
-(three nets on r35). The other trials on r24's databases (r25 to r29 and r31 to r33,
-runs/r25_r33_closure_trials.rst) gained nothing and were not taken.
+(three nets on r35). The other trials on r24's databases (r25 to r29 and
+r31 to r33, runs/r25_r33_closure_trials.rst) gained nothing and were not
+taken.
 
 The table gives each target against r35, with r24, the release before.
 
