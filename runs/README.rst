@@ -50,6 +50,7 @@ r32    fbecce5 / 55557cf, trial    placement       -0.397    -406.64    --      
 r33    fbecce5 / 55557cf, trial    routed ECO      -0.615    -53.68     --               0         --     --
 r34    fbecce5 / 3da4c53           sign-off        -0.405    -15.4      (0.032)          0         clean  975,360
 r35    fbecce5 / a448d8d           sign-off        -0.324    -15.28     (0.031)          0         clean  975,425
+r36    fbecce5 / 5d895f8, trial    placement       stopped   --         --               not run   --     --
 =====  ==========================  ==============  ========  =========  ===============  ========  =====  ==========
 
 runs/signoff.csv holds the figures that sign-off's record check compares
@@ -83,5 +84,6 @@ against. It is written by ``signoff run signoff/vdp.toml --record``.
 - r24_route_eco_whole_wires.rst: the ECO with extraction in a session of its own; routing and DRC clean, only setup open
 - r25_r33_closure_trials.rst: placement weight and density, the loop region at 40% and 30%, tree leaves, a second ECO round, power recovery and the ECO's parasitics for changed nets, each on r24's databases; what limits the loop
 - r34_r35_loop_region.rst: the loop region in the flow, the slew miss it brought into the memory channel and the ECO's slew buffers; setup -0.502 to -0.324 ns, the run of release 1.2
+- r36_region_register_file.rst: the register file entries added to the loop region; global placement did not converge and was stopped
 - readback.rst: the hand-off views read back against the block (r13, r18, r21 and r24)
 - drc_extra_r13.rst: the kit's extra DRC rules on r13's GDS

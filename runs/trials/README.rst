@@ -3,9 +3,11 @@ Trials
 ======
 
 Changes and measurement scripts of the closure trials r25 to r33
-(``runs/r25_r33_closure_trials.rst``). None of them is part of the flow.
+(``runs/r25_r33_closure_trials.rst``) and r36
+(``runs/r36_region_register_file.rst``). None of them is part of the flow.
 
-- ``r*.patch``: the change of one trial against the flow of 55557cf; apply
+- ``r*.patch``: the change of one trial against the flow of 55557cf (r36:
+  against 5d895f8); apply
   with ``git apply`` in a clone, copy the stage databases and stamps the
   trial starts from, and run the make target the record names. The region
   patch reads its density from ``CLUSTER_DENSITY``.

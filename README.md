@@ -207,8 +207,9 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
   copy, the sizing ECO (r22, r24), a common clock lag of the operand
   registers (r23), placement net weights and density (r25, r26), the loop
   region at 40%, 30% and without timing-driven placement (r27, r30, r31),
-  a second ECO round (r29) and the ECO's parasitics source (r33). Only the
-  ECO and the region at 30% were taken.
+  a second ECO round (r29), the ECO's parasitics source (r33) and the loop
+  region with the register file (r36, did not converge). Only the ECO and
+  the region at 30% were taken.
 - `extract_parasitics` rewrites the routed wires of the database in memory
   and drops the router's minimum-area patches. The flow therefore extracts
   only in sessions of their own that save nothing (`flow/extract.tcl`,
