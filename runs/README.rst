@@ -87,3 +87,4 @@ against. It is written by ``signoff run signoff/vdp.toml --record``.
 - r36_region_register_file.rst: the register file entries added to the loop region; global placement did not converge and was stopped
 - readback.rst: the hand-off views read back against the block (r13, r18, r21 and r24)
 - drc_extra_r13.rst: the kit's extra DRC rules on r13's GDS
+- releases.rst: releases 1.0, 1.1 and 1.2 on r21, r24 and r35, how each was built, what changed and what stayed open

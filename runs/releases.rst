@@ -1,0 +1,186 @@
+=====================================
+Releases 1.0 to 1.2: Runs and changes
+=====================================
+
+1. Release 1.0, run r21
+=======================
+
+r21 ran ``make THREADS=8 signoff`` in a clean checkout of 0b84989 on RTL
+fbecce5. Its stages up to the hold repair were taken from the folder of
+r18, a clean-checkout run of 6e62c96 with the same stage inputs, by their
+content stamps, so placement, clock tree and hold repair are r18's. The
+release commit differs from 0b84989 in documents, records and
+``signoff/pending``. It also changes the ``views`` target, which now names
+the typical SPEF so that make keeps it, and the clock tree and register
+file reports, which now also read the typical corner
+(``scripts/report_corner.tcl``). Those reports were run on r21's database
+with the scripts of the release.
+
+Four runs on the same netlist decided this flow. r18 removed the loop's
+placement region, shared the tie cells and routed clean. r19 repaired the
+E3 aligner selects inside placement, placed at 46.03%, over the floorplan
+check, and overflowed at global route in the memory channel. r20 raised the
+hold margin to 0.10 ns and still missed hold on the same scan links, so the
+margin was withdrawn. r21 repairs hold again at global route. It passes the
+electrical check that r18 missed by 10 ps on one SRAM address pin, but the
+worst scan link still misses hold.
+
+``make THREADS=8 signoff``, with r18's pending list, failed only on r18's
+electrical row, under which nothing failed any more. With the release's own
+pending list, sign-off of r21's build reads ``SIGNOFF OPEN`` at
+``--record`` (27 passed, open on slack) and ``SIGNOFF FAIL`` at
+``--release`` on slack alone (29 passed, lock and record among them). The
+items left open were these:
+
+- Setup at the slow corner, -0.988 ns on 372 of 9,886 endpoints. The worst
+  paths start at the E3 aligner selects, which the flow holds out of the
+  repair inside timing-driven placement (-0.988 ns, 48 endpoints), and are
+  followed by the bundle registers into the operand registers (-0.668 ns)
+  and the forwarding loop (-0.496 ns, against -0.794 ns on r13).
+- Hold at the fast corner, -0.007 ns on one scan link from a multiply
+  unit's gated E2 register to an ungated register, and -0.001 ns on one
+  SRAM data input.
+- The forwarding class of the register file report (-0.988 ns at the slow
+  corner) and utilization after routing (48.90% against the derived bound
+  of 46.5%).
+
+``make ci`` in a clean checkout of release 1.0 with an empty HOME took
+21 minutes (1,271 s) and passed 7 of 7, and its placement equals that of
+r18 and r21 (888,586 um2). ``make signoff`` took 86 minutes on r13 and
+85 minutes from placement on r18.
+
+2. Release 1.1, run r24
+=======================
+
+r24 ran ``make THREADS=8 signoff`` in a clean checkout of 039bded. Its
+stages up to global route were taken from r21's folder by content stamp,
+and r21 had its stages up to the hold repair from r18, so placement, clock
+tree, hold repair and global route are those runs'. Routing, the timing
+ECO, the final database, the GDS and the views are r24's own. The release
+commit differs from 039bded in documents, records, ``signoff/pending``,
+``runs/signoff.csv`` and two comments on the via resistances
+(``flow/views.tcl``, ``flow/cut_resistances.tcl``). The stage stamps count
+those comments, so a build of the release redoes routing and views with the
+same commands.
+
+Three runs decided this release. r22 added a timing ECO at the end of the
+routing stage, which extracts as sign-off extracts, sizes cells and swaps
+pins on failing setup paths, places delay cells before hold endpoints
+under 0.03 ns and routes the changed nets in the same session. It took
+setup from -0.988 to -0.502 ns and closed hold, but its extraction inside
+the routing session had stripped every minimum-area patch from the saved
+wires, so routing and DRC failed. r23 lagged the operand registers' clock
+gates by one buffer. That helped before the ECO and cost the paths they
+launch after it, so it was not taken. r24 extracts in a session of its own,
+and it routes and passes DRC clean.
+
+The table gives the verdicts on r24's build.
+
+=================================================  ==========================================
+Sign-off run                                       Verdict
+=================================================  ==========================================
+``make THREADS=8 signoff``, pending list of r21    SIGNOFF FAIL, 27 passed, failed on slack
+                                                   (setup, and r21's hold row, under which
+                                                   nothing failed any more) and record
+                                                   (r21's figures)
+``signoff run signoff/vdp.toml --record``          SIGNOFF OPEN, 28 passed, open on slack
+``signoff run signoff/vdp.toml --release``         SIGNOFF FAIL, 29 passed (lock and record,
+                                                   17 of 17, among them), failed on slack,
+                                                   the open row, which a release does not
+                                                   excuse
+=================================================  ==========================================
+
+The items left open were these:
+
+- Setup at the slow corner, -0.502 ns on 286 of 9,886 endpoints. The
+  forwarding loop misses by up to -0.486 ns on 255 endpoints and is bound
+  by logic depth (29.6 cell stages and 6.59 ns of cell delay against
+  0.10 ns of wire on its 50 worst paths). Two single paths of about the
+  same size follow, an operand register copy into ``read_issued``
+  (-0.502 ns) and a shifter slot register into an SRAM write enable
+  (-0.465 ns), and then the bundle registers into the operand registers
+  (-0.419 ns, 25 endpoints).
+- The forwarding class of the register file report (-0.486 ns at the slow
+  corner) and utilization (49.00% routed against the derived bound of
+  46.5%, 45.81% placed against 43.5%).
+
+The kit's extra DRC rules were not run on r24. ``make ci`` in a clean
+checkout of ba30624 (release 1.1 but for its README) with an empty HOME
+took 18 minutes (1,093 s) and passed 7 of 7, and its placement equals that
+of r18, r21 and r24 (888,586 um2). ``make signoff`` took 61 minutes from
+routing on r24, of which the routing stage took 34 and the ECO 8.5.
+
+3. Release 1.2, run r35
+=======================
+
+r35 ran ``make THREADS=8 signoff`` in a clean clone of a448d8d, whose flow
+commands, constraints and RTL are those of the release. Synthesis,
+floorplan, scan replacement and the grid were taken from r24's folder by
+content stamp, and placement, clock tree, hold repair and global route
+from r34 (3da4c53, the same stage inputs). Routing, the timing ECO, the
+final database, the GDS and the views are r35's own. The commits differ in
+documents, records, ``signoff/pending`` and ``runs/signoff.csv``.
+
+Two changes were made in this release. The forwarding loop's ALUs, the late
+legs of its muxes and both operand register copies are now placed in one
+region during global placement (``flow/cluster.tcl``), 108,700 um2 of cells
+at 30% of the region. Without it the units pulled each slot's operand
+registers apart, 860 um between slots 2 and 0 on r24. With it the loop
+read -0.118 ns at placement against -0.397 ns and -0.324 ns at sign-off
+against -0.486 ns, and the whole block -0.324 ns against -0.502 ns (r30,
+r34, r35). A region at 40% of the cells' area did not converge (r27).
+
+On the new placement one net from above the SRAMs into the memory channel
+routed round the macros at 2.54 ns of slew, over the 2.507 ns limit, where
+global routing had estimated 1.32 ns (r34). The routing stage's ECO now
+puts a buffer beside the driver of every net within 10% of the slew limit
+on the extracted block (three nets on r35). The other trials on r24's
+databases (r25 to r29 and r31 to r33, ``runs/r25_r33_closure_trials.rst``)
+gained nothing and were not taken.
+
+The table gives the verdicts on r35's build.
+
+==========================================================  ==========================================
+Sign-off run                                                Verdict
+==========================================================  ==========================================
+``make THREADS=8 signoff``, pending list and record of      SIGNOFF FAIL, 27 passed, failed on record
+r24                                                         (r24's setup slack and wire length), open
+                                                            on slack
+``signoff run signoff/vdp.toml --record``, this pending     SIGNOFF OPEN, 28 passed, open on slack.
+list (two reasons reworded since)                           ``runs/signoff.csv`` is recorded from r35
+``signoff run signoff/vdp.toml --release``                  SIGNOFF FAIL, 29 passed (lock and record,
+                                                            17 of 17, among them), failed on slack,
+                                                            the open row, which a release does not
+                                                            excuse
+==========================================================  ==========================================
+
+The items left open, each with its row in ``signoff/pending``, are these:
+
+- Setup at the slow corner, -0.324 ns on 144 of 9,886 endpoints (TNS
+  -15.28 ns). The forwarding loop misses by up to -0.324 ns on 94
+  endpoints. It is bound by logic depth and by the distance from each
+  forwarding mux to its operand register (26.6 cell stages and 6.13 ns of
+  cell delay against 0.11 ns of wire on its 50 worst paths). The load
+  aligner's byte selects into the operand registers (-0.305 ns, 21
+  endpoints) and the bundle registers into the operand registers
+  (-0.098 ns, 10) follow, then 19 endpoints at -0.005 to -0.080 ns.
+- The forwarding class of the register file path report (-0.324 ns at the
+  slow corner) and utilization (49.16% routed against the derived bound of
+  46.5%, 45.78% placed against 43.5%).
+
+Everything else passes on r35: bench, coverage, mutants, equivalence, all
+24 gate-level runs, crossings, hold in both modes at every corner, slew,
+capacitance and fanout, clock tree and port skew, routing, antennas, LVS,
+static IR drop and the kit's main DRC decks. The extra rules were not run
+on r35's GDS. Chip integration takes the block from r35's database
+(``doc/integration.rst``), knowing that it is not signed off.
+``doc/layout_loop.png`` marks the forwarding loop's cells on r35 (ALUs
+orange, forwarding muxes purple, operand registers red, register file
+green, ``make picture-loop``).
+
+``make ci`` in a clean checkout of a448d8d (release 1.2 but for documents,
+records, the pending list and the recorded figures) with an empty HOME took
+9 minutes (560 s) and passed 7 of 7, and its placement equals that of r30,
+r34 and r35 (887,802 um2). ``make signoff`` took 101 minutes from placement
+on r34 and 73 minutes from routing on r35, of which the routing stage took
+44 and the ECO 16.
