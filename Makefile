@@ -33,7 +33,7 @@ endef
 
 .PHONY: synth floorplan scan pdn place cts groute route gds ci-flow check-flow clean-flow \
         bench xcheck early ci cases picture picture-routed scan-shift tree-report regfile-paths utilization \
-        final-scan-shift signoff adopt-stamps check-stamps bench-random hold-buffers loop-report picture-loop FORCE
+        final-scan-shift signoff adopt-stamps check-stamps bench-random hold-buffers loop-report slot-matrix picture-loop FORCE
 
 synth:     $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -90,7 +90,7 @@ $(STAMPS)/5_place.odb.hash: private reads := flow/place.tcl flow/cluster.tcl flo
 
 $(FLOW_BUILD)/6_tree.odb: $(FLOW_BUILD)/5_place.odb $(STAMPS)/6_tree.odb.hash
 	$(call stage,cts)
-$(STAMPS)/6_tree.odb.hash: private reads := flow/cts.tcl $(SETUP)
+$(STAMPS)/6_tree.odb.hash: private reads := flow/cts.tcl flow/operand_clock.tcl $(SETUP)
 
 $(FLOW_BUILD)/6_hold.odb: $(FLOW_BUILD)/6_tree.odb $(STAMPS)/6_hold.odb.hash
 	$(call stage,hold)
@@ -308,6 +308,12 @@ loop-report: $(FINAL_DB) $(VIEWS)/vdp_slow.spef
 	LOOP_DB=$(FINAL_DB) LOOP_CORNER=slow LOOP_SPEF=$(VIEWS)/vdp_slow.spef LOOP_OUT=$(FLOW_BUILD)/reports/loop_slow.txt \
 	    LOOP_CELLS=$(FLOW_BUILD)/reports/loop_cells.txt $(OPENROAD) scripts/loop_report.tcl > $(LOGS)/loop_report.log
 
+# Loop slack by slot, the operand clock groups and the worst paths
+slot-matrix: $(FINAL_DB) $(VIEWS)/vdp_slow.spef
+	@mkdir -p $(LOGS)
+	MATRIX_DB=$(FINAL_DB) MATRIX_SPEF=$(VIEWS)/vdp_slow.spef MATRIX_OUT=$(FLOW_BUILD)/reports/slot_matrix.txt \
+	    $(OPENROAD) scripts/slot_matrix.tcl > $(LOGS)/slot_matrix.log
+
 picture-loop: loop-report
 	$(PYTHON) scripts/layout_image.py --mark $(FLOW_BUILD)/reports/loop_cells.txt $(FLOW_BUILD)/9_final.def \
 	    doc/layout_loop.png $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
@@ -320,7 +326,7 @@ final-scan-shift: $(FINAL_DB)
 signoff: $(FLOW_BUILD)/vdp.gds views
 	status=0; \
 	signoff run signoff/vdp.toml -j $(THREADS) --out $(SIGNOFF_OUT)/vdp || status=1; \
-	for target in final-scan-shift xcheck bench-random tree-report regfile-paths hold-buffers loop-report utilization; do \
+	for target in final-scan-shift xcheck bench-random tree-report regfile-paths hold-buffers loop-report slot-matrix utilization; do \
 	    $(MAKE) $$target || { echo "signoff: make $$target failed"; status=1; }; \
 	done; \
 	exit $$status

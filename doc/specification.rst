@@ -727,6 +727,23 @@ takes about 0.12 ns at the slow corner, and at 100 um the latest sink of the
 tree reached 2.72 ns (run r09). scripts/clock_tree_report.tcl measures skew
 and insertion delay over every register and SRAM clock pin at each corner.
 
+The eight operand register groups, the ALU copy and the units' copy of each
+slot, are clocked as one set. Their clock gates hang from a chain of buf_16
+cells that leaves the tree at the last buffer the gates share and ends at
+their centre, so that the chain is common to the launch and capture clocks
+of every forwarding loop path. One buffer for each slot drives that slot's
+two gates. Slot 2's is a buf_4, which clocks it about 0.05 ns after the
+other slots, where the loop's slack matrix puts the best offset
+(flow/operand_clock.tcl). The chain raised the reconvergence credit of the
+worst loop path from 0.084 to 0.164 ns at the tree stage (run r40).
+
+The mean clock arrivals of the eight groups must lie within 0.20 ns of each
+other at every corner. The limit is the designed 0.05 ns, plus the 0.08 ns
+of credit that the shared chain gains, which a wider spread would give back
+on the cross-slot loop paths, plus 0.06 ns for differences between the
+groups' own subtrees. scripts/clock_tree_report.tcl reports the spread with
+the skew.
+
 
 11. Timing Budgets
 ==================

@@ -25,6 +25,10 @@ set_wire_rc -clock -layer Metal4
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 200 -apply_ndr none
+# The eight operand register clock gates hang from one chain of their own
+# (flow/operand_clock.tcl).
+source flow/operand_clock.tcl
+
 # The root of each operand register's gated tree drove 16 leaf buffers,
 # twice the kit's fanout limit (sign-off, r11). Such drivers get one more
 # level, a buf_16 for each group of at most eight loads sorted west to east.

@@ -15,15 +15,18 @@
 #   TREE_OUT       report file
 #   TREE_SKEW_NS   skew limit (default 0.6)
 #   TREE_INSERT_NS insertion delay limit (default 2.7)
+#   TREE_GROUP_NS  limit on the spread of the operand register groups' mean
+#                  arrivals (default 0.20)
 #
-# Exits with status 1 when a limit is missed, when no sink is found, or when
-# a sink has no clock arrival.
+# Exits with status 1 when a limit is missed, when no sink is found, when a
+# sink has no clock arrival, or when an operand register group is missing.
 
 set corners $::env(TREE_CORNER)
 source scripts/report_corner.tcl
 
 set skew_limit   [expr {[info exists ::env(TREE_SKEW_NS)] ? $::env(TREE_SKEW_NS) : 0.6}]
 set insert_limit [expr {[info exists ::env(TREE_INSERT_NS)] ? $::env(TREE_INSERT_NS) : 2.7}]
+set group_limit  [expr {[info exists ::env(TREE_GROUP_NS)] ? $::env(TREE_GROUP_NS) : 0.20}]
 
 read_db $::env(TREE_DB)
 set ::clock_tree_built 1
@@ -61,6 +64,28 @@ foreach pin $sinks {
 }
 set arrivals [lsort -real -index 0 $arrivals]
 
+# Operand register groups, the ALU copy and the units' copy of each slot
+set group_means {}
+set group_missing {}
+for {set slot 0} {$slot < 4} {incr slot} {
+    foreach {kind instance} {alu g_register unit g_unit_register} {
+        set pins [get_pins -quiet -of_objects [get_cells -quiet u_core.u_operand.$instance\[$slot\].u_register.q\[*\]*] \
+                      -filter "lib_pin_name == CLK"]
+        set values {}
+        foreach pin $pins {
+            set arrival [get_property $pin arrival_max_rise]
+            if {[string is double -strict $arrival]} {
+                lappend values $arrival
+            }
+        }
+        if {[llength $values] != 64} {
+            lappend group_missing "$kind$slot ([llength $values] of 64 clock arrivals)"
+            continue
+        }
+        lappend group_means [list $kind$slot [expr {[tcl::mathop::+ {*}$values] / 64.0}]]
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
@@ -74,6 +99,9 @@ if {$macro_sinks != 6} {
 }
 if {[llength $missing] > 0} {
     lappend failures "[llength $missing] sinks have no clock arrival"
+}
+if {[llength $group_missing] > 0} {
+    lappend failures "operand register groups incomplete: [join $group_missing {, }]"
 }
 
 set out [open $::env(TREE_OUT) w]
@@ -91,6 +119,16 @@ if {[llength $arrivals] > 0} {
     foreach pin [get_cells -quiet -filter "ref_name == $sram" *] {
         set name [get_full_name $pin]/A_CLK
         puts $out [format "sram        %.3f ns  %s" [get_property [get_pins $name] arrival_max_rise] $name]
+    }
+    if {[llength $group_means] > 0} {
+        set sorted [lsort -real -index 1 $group_means]
+        set group_spread [expr {[lindex $sorted end 1] - [lindex $sorted 0 1]}]
+        puts $out [format "operand groups, mean arrival (ns): %s" \
+            [join [lmap entry $group_means {format "%s %.3f" {*}$entry}] ", "]]
+        puts $out [format "group spread %.3f ns (limit %.3f)" $group_spread $group_limit]
+        if {$group_spread > $group_limit} {
+            lappend failures [format "operand group spread %.3f ns over %.3f ns" $group_spread $group_limit]
+        }
     }
     # Arrival histogram in 0.1 ns bins
     set bins [dict create]
