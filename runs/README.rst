@@ -51,6 +51,12 @@ r33    fbecce5 / 55557cf, trial    routed ECO      -0.615    -53.68     --      
 r34    fbecce5 / 3da4c53           sign-off        -0.405    -15.4      (0.032)          0         clean  975,360
 r35    fbecce5 / a448d8d           sign-off        -0.324    -15.28     (0.031)          0         clean  975,425
 r36    fbecce5 / 5d895f8, trial    placement       stopped   --         --               not run   --     --
+r37    fbecce5 / 5873a7e           sign-off        -0.324    -15.28     (0.031)          0         clean  975,425
+r38    fbecce5 / see record        clock tree      -0.198    -3.64      --               not run   --     --
+r39    42d859e / see record        clock tree      -0.295    -8.07      0.004 (--)       not run   --     984,684
+r40    fbecce5 / b67bea6, trial    global route    -0.886    -404.94    0.042 (-0.134)   0         --     972,484
+r41    fbecce5 / b67bea6           sign-off        -0.260    -3.34      (0.029)          0         clean  973,019
+r42    42d859e / 42d859e           placement       -0.836    -96.53     0.076 (0.018)    not run   --     895,504
 =====  ==========================  ==============  ========  =========  ===============  ========  =====  ==========
 
 runs/signoff.csv holds the figures that sign-off's record check compares
@@ -87,4 +93,5 @@ against. It is written by ``signoff run signoff/vdp.toml --record``.
 - r36_region_register_file.rst: the register file entries added to the loop region; global placement did not converge and was stopped
 - readback.rst: the hand-off views read back against the block (r13, r18, r21 and r24)
 - drc_extra_r13.rst: the kit's extra DRC rules on r13's GDS
+- r37_r42_setup_closure.rst: release 1.2 rebuilt and its loop measured by slot; the operand clock gates on a chain of their own, taken (loop -0.324 to -0.078 ns); clones of the final forwarding gate, select copies and buffering in the ECO, not taken; the run of release 1.3
 - releases.rst: releases 1.0, 1.1 and 1.2 on r21, r24 and r35, how each was built, what changed and what stayed open

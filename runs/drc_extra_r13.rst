@@ -66,3 +66,24 @@ one thread                              after 3 h 38
 
 The flat deck had used one core for 3 hours 38 minutes at 02:19 UTC and
 was left running; its result is not part of any record.
+
+5. r37's GDS
+============
+
+r37 rebuilt release 1.2 (r35) exactly, so its GDS stands for r35's.
+``signoff run signoff/drc_extra.toml --only drc -D flow=<r37 build> -j 2``
+started at 14:26 UTC beside the routing run of r41 and placement trials,
+on a machine loaded to about 24 threads for part of the time. The split
+decks ran one after another, two threads each, and ended clean:
+
+======================================  ============  ========
+Deck                                    Time          Markers
+======================================  ============  ========
+Wells, run with the extra rules         910 s         0
+Front end, run with the extra rules     924 s         0
+Back end, run with the extra rules      856 s         0
+Extra rules (sg13g2_maximal), flat,     see below     --
+one thread
+======================================  ============  ========
+
+The flat deck started at 14:28 UTC with the split decks and writes no log.

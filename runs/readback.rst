@@ -1,5 +1,5 @@
 ===============================================================================
-readback: Hand-off views of r13, r18, r21, r24 and r35 read back as the chip
+readback: Hand-off views of r13 to r41 read back as the chip
 ===============================================================================
 
 1. Setup
@@ -29,7 +29,8 @@ input or to an output, and ``scripts/readback_compare.py`` sets two reports
 side by side by port group. Sections 2 to 5 cover r13, on whose views the
 faults of the view script were found. Section 6 gives the read-back of
 r18 with the same scripts, section 7 that of r21, section 8 that of r24,
-the run of release 1.1, and section 9 that of r35, the run of release 1.2.
+the run of release 1.1, section 9 that of r35, the run of release 1.2, and
+section 10 that of r41, the run of release 1.3.
 
 2. Abstract of r13
 ==================
@@ -484,8 +485,8 @@ integration notes of r24 asked the chip for that margin. The AXI4-Lite
 inputs read up to 0.015 ns worse in hold in the model at the fast corner
 (``axi_araddr[3]``), which errs on the safe side.
 
-9. Read-back of r35
-===================
+9. Read-back of r35 (history)
+=============================
 
 9.1 Views and abstract
 ----------------------
@@ -592,15 +593,150 @@ causes of section 4 were not traced again on r35. Over every input the
 model reads at most 0.318 ns better in hold at the slow corner, 0.182 ns
 at typical and 0.113 ns at fast, each time on ``rst_ctrl_n`` in the shift
 mode, which is 0.036 ns, 0.023 ns and 0.020 ns more than on r24. The
-integration notes ask the chip for that margin. The AXI4-Lite inputs read
-up to 0.016 ns worse in hold in the model at the fast corner
+integration notes of r35 asked the chip for that margin. The AXI4-Lite
+inputs read up to 0.016 ns worse in hold in the model at the fast corner
 (``axi_arvalid``), which errs on the safe side.
 
-10. Not checked
+10. Read-back of r41
+====================
+
+10.1 Views and abstract
+-----------------------
+
+The views of r41 were written from its routed database (``9_final.odb``)
+by the flow of b67bea6 at 8 threads, as part of ``make signoff``. After
+that run, ``make readback`` timed the block and model sides of every corner
+in both modes, and ``make check-views`` checked the abstract, with the
+scripts of the same commit. The boundary side was not run.
+
+Both targets were called with ``THREADS=8``, the setting the build was made
+with, because every stage's stamp holds ``THREADS``. A dry run of ``make
+THREADS=4 readback`` lists every stage from the floorplan on for
+rebuilding, so the read-back would have built a new database under the
+views. The read-back sessions ran at four threads all the same, with
+``OPENROAD`` and ``THREADS`` given to them on the command line.
+
+The view script, ``scripts/view_readback.tcl`` and
+``scripts/readback_compare.py`` are those of r35. The database differs
+from r35's in the clock of the operand registers alone
+(``flow/operand_clock.tcl``) and in what the later stages built on it:
+hold buffers, global and detailed routing, the ECO. Placement and the scan
+chains are those of r35.
+
+The abstract check passed (``reports/check_lef.txt``) with the same
+outline, pins and supply shapes as on r35 and no layer above TopMetal1:
+
+::
+
+   outline  LEF (2064.0, 1290.0), origin (0.0, 0.0), die 2064.0 x 1290.0
+   signal   458 in the LEF, 458 in the database, 0 moved
+   supply   VDD power, 120 shapes on TopMetal1
+   supply   VSS ground, 123 shapes on TopMetal1
+   PASS
+
+The obstructions cover Metal1 to TopMetal1 from x = 1.775 um to
+x = 2,053.92 um, against 2.735 um on r37 (the rebuild of r35), because 14
+signal nets beside the register file are routed on Metal2 to Metal5 into
+the strip along the west edge. The check compares the obstructions with
+the block's shapes, and no shape lies outside them.
+
+A count of the shapes per layer in the GDS of r41 (KLayout in batch mode,
+620,497 shapes over the cells of the hierarchy, not flattened) finds none
+on TopMetal2 (134) and none with the fill datatype (22) on any layer.
+
+10.2 Port timing
+----------------
+
+The chain file traced eight chains, seven of 586 flip-flops and one of 585
+(chain 4), with chains 0, 3, 4, 5 and 7 inverting. Its order is equal,
+chain by chain, to the stitched list in ``reports/scan_chains.txt``, and
+every chain line of it equals that of r37, in order, output pin and
+polarity.
+
+The reference registers are those that sign-off of r41 picks, and they
+gave these clock arrivals in ns at the ``clk`` pin:
+
+======  ===============  ===============
+Corner  clk, early/late  clk_ctrl
+======  ===============  ===============
+slow    1.983 / 2.192    2.006 / 2.217
+typ     1.256 / 1.389    1.276 / 1.410
+fast    0.851 / 0.941    0.867 / 0.958
+======  ===============  ===============
+
+Both reference registers differ from r35's at every corner. The late
+arrivals are 0.035 ns (``clk``) and 0.032 ns (clk_ctrl) later than r35's
+at the slow corner.
+
+The table gives the worst slack of each port group of r41 at the slow
+corner in the functional mode, in ns, from the block and from the model
+(``reports/readback/compare_func_slow.txt``). ``scan_en`` and
+``scan_mode`` are timed on neither side and are left out.
+
+==================  =====  ===========  ===========  ==========  ==========
+Ports               Count  Setup block  Setup model  Hold block  Hold model
+==================  =====  ===========  ===========  ==========  ==========
+bundle inputs       161    +1.773       +1.808       +0.595      +0.791
+``clk_ctrl_en``     1      +2.023       +2.039       +1.146      +1.302
+DMA inputs          85     +0.268       +0.413       +0.146      +0.336
+AXI4-Lite inputs    65     +5.703       +5.639       +0.435      +0.449
+``scan_in``         8      +1.475       +1.855       +0.209      +0.402
+resets              2      +3.991       +3.776       none        none
+``bundle_ready``    1      +2.555       +2.576       +0.619      +0.589
+flags               17     +2.677       +2.672       +0.459      +0.439
+DMA outputs         66     +2.826       +2.844       +0.448      +0.423
+AXI4-Lite outputs   41     +6.201       +6.193       +0.575      +0.568
+``scan_out``        8      +3.767       +3.750       +0.432      +0.406
+==================  =====  ===========  ===========  ==========  ==========
+
+The table gives the largest difference of r41, model less block, over the
+ports of each class at each corner, taken port by port from
+``reports/readback/block_*.txt`` and ``model_*.txt``. A positive figure
+means that the model reads better than the block.
+
+==========================================  ==============  ==============  ==============
+Class, check                                slow            typ             fast
+==========================================  ==============  ==============  ==============
+Outputs, setup (func)                       +0.021          -0.035          -0.035
+Outputs, hold (func)                        -0.030          +0.024          +0.028
+Core inputs, setup (func)                   +0.145          +0.108          +0.087
+Core inputs, hold (func)                    +0.224          +0.120          +0.064
+AXI4-Lite inputs, setup (func)              -0.121          -0.057          -0.025
+``scan_in``, setup (func)                   +0.380          +0.340          +0.311
+Resets, bound (func)                        -0.409          -0.239          -0.135
+Resets, hold (shift)                        +0.291          +0.162          +0.098
+``scan_in``, hold (shift)                   +0.300          +0.162          +0.096
+==========================================  ==============  ==============  ==============
+
+The six comparisons ended without a fault (``DONE``), and ``make readback``
+returned 0. The causes of section 4 were not traced again on r41.
+
+10.3 Against r35
+----------------
+
+Every figure of the last table is within 0.046 ns of r35's, and all but
+one keep the sign they had on r35. The exception is output setup at the
+slow corner. There the largest difference is now on the model's
+optimistic side, +0.021 ns on ``bundle_ready``, where r35's was -0.025 ns
+(``bundle_ready`` read +0.011 ns on r35 too). The other outputs read up to
+0.017 ns worse in the model at that corner. The largest change after that
+is the reset bound at the slow corner, 0.036 ns further on the safe side.
+
+Over every input the model reads at most 0.300 ns better in hold at the
+slow corner, on ``scan_in[1]`` in both modes, 0.162 ns at typical, on
+``scan_in[1]`` and on ``rst_ctrl_n`` in the shift mode alike, and 0.098 ns
+at fast, on ``rst_ctrl_n`` in the shift mode. That is 0.018 ns, 0.020 ns
+and 0.015 ns less than on r35, where ``rst_ctrl_n`` set the margin at every
+corner. The integration notes ask the chip for that margin, and for
+0.021 ns of setup margin on ``bundle_ready`` at the slow corner. The
+AXI4-Lite inputs read up to 0.018 ns worse in hold in the model at the fast
+corner (``axi_bready``), which errs on the safe side.
+
+11. Not checked
 ===============
 
 The views have not been read by another timer or router. The shift models
-were compared in the shift mode only. On r18, r21, r24 and r35 the boundary
-side was not run, so the boundary constraints were not checked apart from
-the models. The fast SRAM model is characterised at -55 C, so the fast figures
-that pass through the SRAMs are estimates.
+were compared in the shift mode only. On r18, r21, r24, r35 and r41 the
+boundary side was not run, so the boundary constraints were not checked
+apart from the models. The fast SRAM model is characterised at -55 C, so
+the fast figures that pass through the SRAMs are estimates.

@@ -172,11 +172,12 @@ Everything else passes on r35: bench, coverage, mutants, equivalence, all
 24 gate-level runs, crossings, hold in both modes at every corner, slew,
 capacitance and fanout, clock tree and port skew, routing, antennas, LVS,
 static IR drop and the kit's main DRC decks. The extra rules were not run
-on r35's GDS. Chip integration takes the block from r35's database
+on r35's GDS at the release; its rebuild r37 ran their split decks clean
+later (``runs/drc_extra_r13.rst``). Chip integration takes the block from r35's database
 (``doc/integration.rst``), knowing that it is not signed off.
-``doc/layout_loop.png`` marks the forwarding loop's cells on r35 (ALUs
+``doc/layout_loop.png`` marked the forwarding loop's cells on r35 (ALUs
 orange, forwarding muxes purple, operand registers red, register file
-green, ``make picture-loop``).
+green, ``make picture-loop``); it has since been drawn again on r41.
 
 ``make ci`` in a clean checkout of a448d8d (release 1.2 but for documents,
 records, the pending list and the recorded figures) with an empty HOME took
@@ -184,3 +185,63 @@ records, the pending list and the recorded figures) with an empty HOME took
 r34 and r35 (887,802 um2). ``make signoff`` took 101 minutes from placement
 on r34 and 73 minutes from routing on r35, of which the routing stage took
 44 and the ECO 16.
+
+
+4. Release 1.3, run r41
+=======================
+
+r41 ran ``make THREADS=8 signoff`` in a clean clone of b67bea6, on the RTL
+of release 1.2 (fbecce5), with nothing taken over from another folder. The
+commits after b67bea6 differ from it in documents, records,
+``signoff/pending`` and ``runs/signoff.csv``. r37, a clean rebuild of
+release 1.2, equalled r35 in every figure, so the two releases differ by
+the one change below (``runs/r37_r42_setup_closure.rst``).
+
+The eight operand register clock gates hang from a chain of buf_16 cells
+of their own, which leaves the tree at the last buffer that the gates
+share, and one buffer for each slot drives that slot's two gates
+(``flow/operand_clock.tcl``, specification section 10.7). The groups' mean
+arrivals spread over 0.108 ns at the slow corner against 0.375 ns on r35,
+the reconvergence credit of the worst loop path rose from 0.071 to
+0.143 ns, and the loop went from -0.324 to -0.078 ns at sign-off. The
+clock tree report now checks the groups' spread against 0.20 ns.
+
+The table gives the verdicts on r41's build.
+
+==========================================================  ==========================================
+Sign-off run                                                Verdict
+==========================================================  ==========================================
+``make THREADS=8 signoff``, pending list and record of      SIGNOFF FAIL, 27 passed (record among
+release 1.2                                                 them), failed on electrical, open on slack
+``signoff run signoff/vdp.toml --record``, this pending     SIGNOFF OPEN, 27 passed, open on slack and
+list                                                        electrical. ``runs/signoff.csv`` is
+                                                            recorded from r41
+``signoff run signoff/vdp.toml --release``                  SIGNOFF FAIL, 28 passed (lock among them),
+                                                            failed on slack and electrical, the open
+                                                            rows, which a release does not excuse
+==========================================================  ==========================================
+
+The items left open, each with its row in ``signoff/pending``, are these:
+
+- Setup at the slow corner, -0.260 ns on 52 of 9,886 endpoints (TNS
+  -3.34 ns). The register file's read decode from the IN register's source
+  index (-0.260 ns, 16 endpoints) and the E3 aligner selects (-0.167 ns,
+  30) lead, on nets that extract at about twice their placement estimate;
+  the forwarding loop follows at -0.078 ns (6).
+- The forwarding class of the register file path report (-0.167 ns) and
+  utilization (49.07% routed against 46.5%, 45.78% placed against 43.5%).
+- Capacitance at one pin, ``u_scratchpad.e2_bank[0]`` at 327.1 fF against
+  300 fF, new in this release and not caught by the ECO, which scans slew
+  only.
+- The kit's extra DRC rules, not run on r41's GDS.
+
+Everything else passes on r41: bench, coverage, mutants, equivalence, all
+24 gate-level runs, the random-start bench (24 of 24), the scan shift of
+the final netlist (8 of 8 chains), crossings, hold in both modes at every
+corner (+0.029 ns), slew and fanout, clock tree and port skew, routing,
+antennas, LVS, static IR drop (0.069%) and the kit's main DRC decks. Chip
+integration takes the block from r41's database (``doc/integration.rst``),
+knowing that it is not signed off. The pictures in ``doc/`` are r41's.
+
+The routing stage of r41 took 1 h 40 min, 31 minutes of it the ECO, on a
+machine shared with other runs; the whole ``make signoff`` took 3 h 22 min.

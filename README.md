@@ -9,22 +9,24 @@ port. An AXI4-Lite slave on the 70 MHz control clock gives status, bank
 mapping and debug access. The block is implemented flat on IHP SG13G2 at
 140 MHz (7.14 ns at the slow corner).
 
-![Routed layout of run r35](doc/layout_routed.png)
+![Routed layout of run r41](doc/layout_routed.png)
 
-Routed layout of run r35 (flow of commit a448d8d, RTL fbecce5): Metal2 to
+Routed layout of run r41 (flow of commit b67bea6, RTL fbecce5): Metal2 to
 TopMetal1 from the GDS, the six SRAMs in two rows along the south edge, the
 memory channel between them and the logic above. Drawn by
 `scripts/gds_image.py` (`make picture-routed`).
 
 ## Status
 
-Release 1.2 is this commit, and it is not signed off. Its figures come from
-run r35, `make THREADS=8 signoff` in a clean clone of a448d8d (RTL
-fbecce5), with the flow commands, constraints and RTL of this commit. The
-table gives each target against r35 and r24, the release before, from
-sign-off and the project's scripts on their builds.
+Release 1.3 is this commit, and it is not signed off. Its figures come from
+run r41, `make THREADS=8 signoff` in a clean clone of b67bea6 (RTL
+fbecce5), whose flow commands, constraints and RTL equal this commit's. It
+differs from release 1.2 (r35) in the clock of the operand registers, which
+hang from a chain of their own (`flow/operand_clock.tcl`). The table gives
+each target against r41 and r35 from sign-off and the project's scripts on
+their builds.
 
-| Target | Specification | r35 (release) | r24 | State |
+| Target | Specification | r41 (release) | r35 | State |
 |---|---|---|---|---|
 | Bench on RTL, 12 runs | every run passes | 12 of 12 | 12 of 12 | met |
 | RTL bench from random initial values | every run passes | 24 of 24 | 24 of 24 | met |
@@ -33,22 +35,24 @@ sign-off and the project's scripts on their builds.
 | Equivalence, RTL against netlist | pass | pass | pass | met |
 | Gate-level runs, synthesized and final netlist | every run from every start | 24 of 24 | 24 of 24 | met |
 | Scan shift through every chain, final netlist | every chain passes | 8 of 8 | 8 of 8 | met |
-| Cell count | about 32,000 (limit 64,000) | 90,827 synthesized, 63,093 placed | 90,827, 62,338 | above estimate |
+| Cell count | about 32,000 (limit 64,000) | 90,827 synthesized, 63,062 final | 90,827, 63,093 | above estimate |
 | Outline | 1.6:1, 2,064 x 1,290 um | goals pass | goals pass | met |
 | Utilization, placed (floorplan check) | at most 46% | 45.8% | 45.8% | met |
-| Utilization, placed / routed (derived bounds) | 43.5% / 46.5% | 45.78% / 49.16% | 45.81% / 49.00% | open |
-| Clock skew / insertion, slow | 0.6 / 2.7 ns | 0.540 / 2.504 ns | 0.523 / 2.279 ns | met |
-| Setup, slow corner | no violation | -0.324 ns, 144 endpoints | -0.502 ns, 286 endpoints | open |
-| Forwarding / register file read, slow setup | positive | -0.324 / +1.599 ns | -0.486 / +1.072 ns | open |
-| Hold, both modes, every corner | no violation | pass (+0.031 ns) | pass (+0.030 ns) | met |
-| Slew, capacitance, fanout, port buffers | kit limits, fanout 8, buffered ports | pass | pass | met |
+| Utilization, placed / routed (derived bounds) | 43.5% / 46.5% | 45.78% / 49.07% | 45.78% / 49.16% | open |
+| Clock skew / insertion, slow | 0.6 / 2.7 ns | 0.519 / 2.536 ns | 0.540 / 2.504 ns | met |
+| Operand group arrival spread, slow | 0.20 ns | 0.108 ns | 0.375 ns | met |
+| Setup, slow corner | no violation | -0.260 ns, 52 endpoints | -0.324 ns, 144 endpoints | open |
+| Forwarding / register file read, slow setup | positive | -0.167 / +1.833 ns | -0.324 / +1.599 ns | open |
+| Hold, both modes, every corner | no violation | pass (+0.029 ns) | pass (+0.031 ns) | met |
+| Slew, fanout, port buffers | kit limits, fanout 8, buffered ports | pass | pass | met |
+| Capacitance | kit limits | 1 pin over (327.1 fF, at most 300) | pass | open |
 | Routing and antennas | clean | clean | clean | met |
-| Hold buffers on read or forwarding paths | none | 0 of 758 (and one ECO delay cell on an E3 register) | 0 of 567 | met |
-| Static IR drop | 3% per rail | 0.062% | 0.055% | met |
-| Power, sustained workload, typical | -- | 45.04 mW | 44.48 mW | -- |
+| Hold buffers on read or forwarding paths | none | 0 of 755 | 0 of 758 | met |
+| Static IR drop | 3% per rail | 0.069% | 0.062% | met |
+| Power, sustained workload, typical | -- | 45.09 mW | 45.04 mW | -- |
 | LVS | clean | pass | pass | met |
 | DRC, main decks | clean | clean | clean | met |
-| DRC, extra rules | clean | not run | not run (split decks clean on r21) | open |
+| DRC, extra rules | clean | not run | split decks clean (on r37, r35's rebuild) | open |
 | Crossings | pass | pass | pass | met |
 
 The open items are listed below with their best figure, and
@@ -56,10 +60,13 @@ The open items are listed below with their best figure, and
 The releases are described in [runs/releases.rst](runs/releases.rst), and the
 known weaknesses in section 12 of [doc/integration.rst](doc/integration.rst).
 
-- Setup at the slow corner, -0.324 ns on 144 of 9,886 endpoints (r35)
-- Forwarding paths of the register file report, -0.324 ns at the slow corner (r35)
-- Utilization, 45.78% placed and 49.16% routed against derived bounds of 43.5% and 46.5% (r35)
-- The kit's extra DRC rules, not run on r35, split decks clean on r21, flat deck never finished
+- Setup at the slow corner, -0.260 ns on 52 of 9,886 endpoints (r41): the
+  register file read decode and the E3 aligner selects, whose nets extract
+  at about twice the placement estimate; the forwarding loop is at -0.078 ns
+- Forwarding paths of the register file report, -0.167 ns at the slow corner (r41)
+- Capacitance, one pin over its limit (r41), which the routed-block ECO does not scan
+- Utilization, 45.78% placed and 49.07% routed against derived bounds of 43.5% and 46.5% (r41)
+- The kit's extra DRC rules: split decks clean on r35's GDS (rebuilt as r37), not run on r41; the flat deck has never finished
 
 ## Running
 
@@ -76,7 +83,7 @@ other counts differ. The table gives the other targets.
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `route`, `gds` | one stage each, saved under `build/flow/` |
 | `make adopt-stamps` | stamps a build made before the stamps |
 | `make views`, `check-views`, `pin-table`, `readback` | hand-off views, abstract check, pin table, read-back |
-| `make regfile-paths`, `make tree-report` | register file and clock tree reports in `build/flow/reports/` |
+| `make regfile-paths`, `make tree-report`, `make slot-matrix` | register file, clock tree and loop-by-slot reports in `build/flow/reports/` |
 | `make THREADS=8 signoff` | clean rebuild, `signoff run signoff/vdp.toml`, then the project's checks and reports, all run even when one fails |
 | `signoff run signoff/drc_extra.toml --only drc` | the kit's extra DRC rules alone |
 | `make picture-routed`, `make picture-loop` | layout pictures |
