@@ -87,3 +87,12 @@ one thread
 ======================================  ============  ========
 
 The flat deck started at 14:28 UTC with the split decks and writes no log.
+It had not finished after 3 hours 1 minute on one thread, when it was
+stopped at 17:30 UTC to free the machine; the flat extra rules remain
+unchecked on every GDS.
+
+On r41's GDS a run at ``-j 8`` split the extra deck into parts of its own
+(``extra0`` to ``extra4`` were seen) rather than running the three split
+decks; none had finished after 20 minutes, and it was stopped. The split
+decks were then started again at ``-j 2``; their result is not part of this
+record.

@@ -142,8 +142,17 @@ routed database at four threads) stopped in the repair::
                     and net 'net31018' at grid (1278000, 730800): found route to 2 pins, expected 4
 
 The ALU-copy flip-flops (sdfrbpq_1) drive a buf_8 each at about 0.13 pF;
-their clock to output was 0.386 ns on r40's worst path. They were not
-resized.
+their clock to output was 0.386 ns on r40's worst path. A what-if on r41's
+final database with its slow SPEF, in a session that saves nothing,
+replaced the 243 ALU-copy flops still at sdfrbpq_1 by sdfrbpq_2 (the wires
+unchanged, so without legalization or routing)::
+
+   WHATIF before: loop -0.078  block -0.260  tns -3.34
+   WHATIF swapped 243 ALU-copy flops to sdfrbpq_2 (13 already other)
+   WHATIF after: loop -0.073  block -0.260  tns -3.26
+
+The 5 ps it gains on the loop do not pay for 243 larger flops, and they
+were not resized in the flow.
 
 5. Select copies on their own
 =============================

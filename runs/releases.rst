@@ -245,3 +245,6 @@ knowing that it is not signed off. The pictures in ``doc/`` are r41's.
 
 The routing stage of r41 took 1 h 40 min, 31 minutes of it the ECO, on a
 machine shared with other runs; the whole ``make signoff`` took 3 h 22 min.
+``make ci`` (``.ci/run``) in a clean checkout of 4722d5d with an empty HOME
+passed 7 of 7 in 1,028 s, and its placement equals r41's (887,802 um2,
+-0.118 ns).

@@ -23,3 +23,22 @@ Changes and measurement scripts of the closure trials r25 to r33
 
 The scripts run from the repository root with ``FLOW_BUILD`` and
 ``THREADS`` set, as the flow's own scripts do.
+
+The trials r38 to r42 (``runs/r37_r42_setup_closure.rst``) left these:
+
+- ``r39_select_copies.patch``: the per-lane E3 select copies and the source
+  index copies for the forwarding compares, against the RTL of b67bea6
+  (commit 42d859e on its own branch, run as r42).
+- ``r39_split_copies.patch``: the clone of each operand bit's final
+  forwarding gate before global placement, against ``flow/place.tcl`` of
+  b67bea6; ``flow/split_copies.tcl`` must also be added to the reads of
+  the placement stage in the Makefile.
+- ``r40_group_links.tcl``, ``r40_inverted_leg.tcl``: the operand groups'
+  worst paths to and from the other registers, and the inverted against the
+  true E1 leg of the worst loop paths, on a placed or tree database with
+  placement parasitics.
+- ``r41_setup_classes.tcl``: failing setup endpoints split into loop,
+  aligner, bundle and other classes, with the scan controls held at 0 as
+  sign-off holds them, on placement parasitics or a SPEF.
+- ``r41_flop_size.tcl``: the what-if of sdfrbpq_2 for the ALU-copy flops on
+  a routed database with its slow SPEF.
