@@ -87,8 +87,8 @@ one thread
 ======================================  ============  ========
 
 The flat deck started at 14:28 UTC with the split decks and writes no log.
-It had not finished after 3 hours 1 minute on one thread, when it was
-stopped at 17:30 UTC to free the machine; the flat extra rules remain
+It had not finished after 3 hours 21 minutes on one thread, when it was
+stopped at 17:50 UTC to free the machine; the flat extra rules remain
 unchecked on every GDS.
 
 On r41's GDS a run at ``-j 8`` split the extra deck into parts of its own
