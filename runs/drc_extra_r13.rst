@@ -93,6 +93,16 @@ unchecked on every GDS.
 
 On r41's GDS a run at ``-j 8`` split the extra deck into parts of its own
 (``extra0`` to ``extra4`` were seen) rather than running the three split
-decks; none had finished after 20 minutes, and it was stopped. The split
-decks were then started again at ``-j 2``; their result is not part of this
-record.
+decks; none had finished after 20 minutes, and it was stopped. At ``-j 2``,
+started at 17:54 UTC on a machine with no other run, the split decks ended
+clean:
+
+======================================  ============  ========
+Deck                                    Time          Markers
+======================================  ============  ========
+Wells, run with the extra rules         593 s         0
+Front end, run with the extra rules     566 s         0
+Back end, run with the extra rules      486 s         0
+Extra rules (sg13g2_maximal), flat,     stopped       --
+one thread                              after 33 min
+======================================  ============  ========

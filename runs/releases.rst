@@ -233,7 +233,8 @@ The items left open, each with its row in ``signoff/pending``, are these:
 - Capacitance at one pin, ``u_scratchpad.e2_bank[0]`` at 327.1 fF against
   300 fF, new in this release and not caught by the ECO, which scans slew
   only.
-- The kit's extra DRC rules, not run on r41's GDS.
+- The kit's flat extra-rule DRC deck, which has never finished; the three
+  split decks ran clean on r41's GDS (``runs/drc_extra_r13.rst``).
 
 Everything else passes on r41: bench, coverage, mutants, equivalence, all
 24 gate-level runs, the random-start bench (24 of 24), the scan shift of

@@ -52,7 +52,7 @@ their builds.
 | Power, sustained workload, typical | -- | 45.09 mW | 45.04 mW | -- |
 | LVS | clean | pass | pass | met |
 | DRC, main decks | clean | clean | clean | met |
-| DRC, extra rules | clean | not run | split decks clean (on r37, r35's rebuild) | open |
+| DRC, extra rules | clean | split decks clean, flat deck unfinished | split decks clean (on r37, r35's rebuild) | open |
 | Crossings | pass | pass | pass | met |
 
 The open items are listed below with their best figure, and
@@ -66,7 +66,7 @@ known weaknesses in section 12 of [doc/integration.rst](doc/integration.rst).
 - Forwarding paths of the register file report, -0.167 ns at the slow corner (r41)
 - Capacitance, one pin over its limit (r41), which the routed-block ECO does not scan
 - Utilization, 45.78% placed and 49.07% routed against derived bounds of 43.5% and 46.5% (r41)
-- The kit's extra DRC rules: split decks clean on r35's GDS (rebuilt as r37), not run on r41; the flat deck has never finished
+- The kit's extra DRC rules: split decks clean on r41's GDS, the flat deck has never finished
 
 ## Running
 
