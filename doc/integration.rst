@@ -15,15 +15,16 @@ database by ``make views`` (section 10).
 Figures in these notes name the run that measured them. Release 1.4 is
 run r47, the routing stage and all after it rebuilt with the flow of
 33fe1d2 on r46's placement, tree and global route (``runs/releases.rst``,
-section 5), on the same RTL. Its flow holds the scan controls at 0 for
-setup repair and adds to the timing ECO a capacitance scan, the SRAM
-inputs' own slew limit and a second round. On r47 setup passes by
-0.0005 ns and hold by 0.026 ns, the clock tree reads 0.497 ns of skew and
-2.513 ns of insertion at the slow corner, and the pins, outline and
-supplies are those of r41. Its views were written by ``make signoff`` but
-not read back (``make readback`` was not run), so the figures below remain
-r41's, and chip integration should take r47's views and compare them with
-section 10 before use.
+section 5), on the same RTL, and run r48 rebuilt it from a clean checkout
+of 863624d with every database, netlist and report equal to r47's byte
+for byte; a figure of r47 is therefore r48's. Its flow holds the scan
+controls at 0 for setup repair and adds to the timing ECO a capacitance
+scan, the SRAM inputs' own slew limit and a second round. On r48 setup
+passes by 0.0005 ns and hold by 0.026 ns, the clock tree reads 0.497 ns
+of skew and 2.513 ns of insertion at the slow corner, and the pins,
+outline and supplies are those of r41. r48's views were read back
+(section 10, ``runs/readback.rst`` section 11); the other figures below
+remain r41's unless they name another run.
 
 Run r41 is the run of release 1.3, ``make THREADS=8 signoff`` in a clean clone of commit
 b67bea6, on the RTL of releases 1.1 and 1.2 (fbecce5). Every stage was
@@ -439,7 +440,11 @@ Resets in the shift mode, hold                       +0.291      +0.162      +0.
 
 The chip must therefore keep at least 0.300 ns of hold margin at the
 block's inputs at the slow corner, 0.162 ns at typical and 0.098 ns at
-fast, on top of the model. These margins are 0.018 ns, 0.020 ns and
+fast, on top of the model (r41). The views of r48 read back the same way
+ask for 0.301 ns, 0.163 ns and 0.098 ns, on ``scan_in[1]`` at the slow
+and typical corners and on ``rst_ctrl_n`` in the shift mode at fast, and
+for 0.016 ns of setup margin on ``bundle_ready`` at the slow corner
+(``runs/readback.rst``, section 11); the chip should take r48's figures. These margins are 0.018 ns, 0.020 ns and
 0.015 ns smaller than those asked for with r35. At the slow corner the
 model also reads ``bundle_ready`` 0.021 ns better in setup than the block,
 so the chip must keep that much setup margin on that output. The causes
@@ -455,14 +460,14 @@ that measured it.
 =============================================  =============================================  =============
 Item                                           Figure                                         Run
 =============================================  =============================================  =============
-Utilization after placement                    45.77% against the 43.5% bound                 r47
-Utilization after routing                      49.04% against the 46.5% bound                 r47
-DRC                                            0 markers from 590 rules of the main deck      r47, r46
-                                               (r47), 0 from the split extra-rule decks
-                                               (r46); the flat extra deck and density
+Utilization after placement                    45.77% against the 43.5% bound                 r48
+Utilization after routing                      49.04% against the 46.5% bound                 r48
+DRC                                            0 markers from 590 rules of the main deck      r48
+                                               and from the three split extra-rule
+                                               decks; the flat extra deck and density
                                                not run
-Input checks of the models                     up to 0.300 ns optimistic in hold (slow)       r41 read-back
-Output checks of the models                    0.021 ns optimistic in setup on                r41 read-back
+Input checks of the models                     up to 0.301 ns optimistic in hold (slow)       r48 read-back
+Output checks of the models                    0.016 ns optimistic in setup on                r48 read-back
                                                ``bundle_ready`` (slow)
 Antenna data in the abstract                   none                                           r41
 =============================================  =============================================  =============

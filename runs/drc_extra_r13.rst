@@ -120,3 +120,19 @@ Back end, run with the extra rules      790 s         0
 Extra rules (sg13g2_maximal), flat,     stopped       --
 one thread                              after 44 min
 ======================================  ============  ========
+
+On r48's GDS (release 1.4, a clean build equal to r47), ``signoff run
+signoff/drc_extra.toml --only drc -j 2 -D flow=...`` started at 04:52 UTC
+beside r48's own sign-off and the routing ECO of r50 and ended clean on the
+split decks, one after another; the flat deck was stopped to free the
+machine:
+
+======================================  ============  ========
+Deck                                    Time          Markers
+======================================  ============  ========
+Wells, run with the extra rules         811 s         0
+Front end, run with the extra rules     799 s         0
+Back end, run with the extra rules      651 s         0
+Extra rules (sg13g2_maximal), flat,     stopped       --
+one thread                              after 44 min
+======================================  ============  ========

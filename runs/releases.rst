@@ -302,7 +302,20 @@ slack``                                                     setup and hold slack
                                                             ``runs/signoff.csv``
 r47, ``signoff run signoff/vdp.toml --release``, this       SIGNOFF PASS, 30 passed (lock and record
 pending list and record                                     among them), none open
+r48, ``make THREADS=8 signoff`` in a clean clone of         SIGNOFF PASS, 29 passed (lock not
+863624d                                                     applicable outside the project's folder)
+r48, ``signoff run signoff/vdp.toml --release``             SIGNOFF PASS, 30 passed (lock and record
+                                                            among them), none open
 ==========================================================  ==========================================
+
+r48 rebuilt release 1.4 from a clean checkout of 863624d, the commit of
+these notes for r47, with no stage taken over. Its databases from the
+floorplan to ``9_final.odb``, its final netlist, its reports and its
+routed picture equal r47's byte for byte (``runs/r48_r50_area.rst``,
+section 4), so every figure of r47 below is r48's, and sign-off passed on
+it both in ``make signoff`` and with ``--release``. ``--record`` was not
+run again, since the record check passes with the figures of r47. Of the
+project's scripts in ``make signoff`` only the utilization report failed.
 
 r47 passes at sign-off setup by 0.000466 ns at the slow corner and hold by
 0.0257 ns at the fast one; slew, capacitance and fanout pass. Everything
@@ -318,8 +331,8 @@ on a read or forwarding path (729 in all).
 Left open are utilization (49.04% routed against the derived bound of
 46.5%, 45.77% placed against 43.5%), which ``signoff/pending`` keeps, and
 the kit's flat extra-rule DRC deck, which has never finished; the three
-split decks ran clean on r46's GDS (``runs/drc_extra_r13.rst``) and were
-not run on r47's. Setup passes by half a picosecond, so the block has no
+split decks ran clean on r46's GDS and on r48's (``runs/drc_extra_r13.rst``),
+whose database equals r47's. Setup passes by half a picosecond, so the block has no
 setup margin at the slow corner.
 
 ``make ci`` (``.ci/run``) in a clean checkout of 4366bd5 with an empty

@@ -62,3 +62,30 @@ The trials r43 to r45 (``runs/r43_r46_setup_closure.rst``,
   ``read-select``).
 - ``r45_loop_arrangement.patch``: the loop region split into a mux column
   and four ALU boxes, against ``flow/cluster.tcl`` of 0578717.
+
+The area work of r48 to r50 (``runs/r48_r50_area.rst``) left these:
+
+- ``r47_area_breakdown.tcl``: cell area by the step that made each cell,
+  and the repair buffer trees by the number of sinks they serve, on any
+  database.
+- ``r49_keep_resize.patch``: global placement with
+  ``-keep_resize_below_overflow 0``, against ``flow/place.tcl`` of
+  863624d (run as r49, placement only).
+- ``r47_unchecked_downsizing.tcl``: data cells over a slack margin, or
+  the leaf clock buffers outside the operand groups, sized down at once
+  on a routed database, with its timing before and after. It sources
+  ``flow/area_recovery.tcl`` for the clock network and the operand
+  groups' trees.
+- ``r47_area_whatif.tcl``: the two steps of ``flow/area_recovery.tcl``
+  on a routed database, without routing.
+- ``readback_margins.py``: the largest model-over-block differences of a
+  read-back, per corner over both modes.
+- ``r50_next_stage_check.patch``: the second version of the ECO's data
+  step, which also reads the slack at the outputs of the cells that a
+  changed cell drives, against ``flow/area_recovery.tcl`` of ff064b1.
+- ``r47_apply_area_list.tcl``: a list of area changes that
+  ``r47_area_whatif.tcl`` wrote, applied at once in a new session.
+
+``r47_unchecked_downsizing.tcl`` and ``r47_area_whatif.tcl`` source
+``flow/area_recovery.tcl``, which comes with the flow of ff064b1 (branch
+``area-eco``).

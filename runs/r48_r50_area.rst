@@ -1,0 +1,205 @@
+=====================================================
+r48 to r50: Where the area goes and what comes back
+=====================================================
+
+Release 1.4 (r47) passes sign-off, and the project's utilization report
+fails its bounds: 49.04% routed against 46.5% and 45.77% placed against
+43.5% (``doc/specification.rst``, section 10.1). Meeting the routed bound
+takes the cell area from 972,308 um2 to 906,542 um2 or less (the SRAMs'
+296,931 um2 and the core of 2,588,115 um2 stay), 65,766 um2 off; the
+placed bound takes 58,849 um2 off the placed 887,748 um2. This record
+finds where the area goes, tries the largest share at placement (r49),
+and adds area recovery to the routed-block ECO (r50). r48 is the clean
+rebuild of release 1.4's flow.
+
+1. Where the area goes
+======================
+
+``runs/trials/r47_area_breakdown.tcl`` splits the cell area by the name
+that the step which made a cell gives it, on r47's placed and final
+databases:
+
+===========================  ===========  ===========
+Class (um2)                  5_place      9_final
+===========================  ===========  ===========
+Synthesis cells              734,917      739,838
+Repair buffers               149,550      153,852
+Clock tree                   --           62,118
+Hold delay cells             --           11,855
+Port buffers                 3,280        3,280
+Antenna diodes               --           1,203
+ECO cells                    --           161
+Total                        887,748      972,308
+===========================  ===========  ===========
+
+The tree is 1,341 buf_16 cells (60,828 um2); hold repair added 726
+dlygate4sd3_1. The repair buffers (placement, and the tree stage's own
+repair) are the largest share after synthesis. The same script follows
+each repair buffer tree from its driver to the cells it serves. Under the
+kit's fanout limit of 8, a tree of b buffers serves at most 8 + 7 b
+sinks, so a tree that serves eight sinks or fewer exists for slew,
+capacitance, wire length or timing, not for fanout:
+
+=================  ======  =======  ==============  ==========
+Sinks per tree     Trees   Buffers  Fanout minimum  Area (um2)
+=================  ======  =======  ==============  ==========
+1 to 8             5,752   6,672    0               72,919
+9 to 16            1,262   2,360    1,310           24,874
+17 to 64           643     3,425    2,363           31,137
+65 and more        92      1,752    1,394           14,301
+=================  ======  =======  ==============  ==========
+
+(r47, 5_place.) Half the placed repair area serves nets that need no
+buffer for fanout. The placement log says where it comes from. Global
+placement runs timing-driven iterations, and the first, at overflow
+0.631, keeps its resizer changes ("keep resizer changes at: 1", the
+default of ``-keep_resize_below_overflow``): repair_design inserted 7,738
+buffers in 2,175 nets (1,902 fanout, 484 slew, 81 capacitance and 7
+wire-length violations), and a second pass, which buffers by the slack
+it estimates at that overflow, then inserted 16,713 and removed 6,873
+buffers (+9.3% area) (GPL-0107: 247,413 um2, +30.10%, for both). The second
+iteration, at overflow 0.193, took 1.3% back. These buffers are what
+placement's setup repair starts from: it began at -1.058 ns on 930
+endpoints and ended at +0.100 ns by its own reckoning (-0.146 ns in the
+stage report, slow corner, scan controls held).
+
+2. r49: placement without the kept resizer changes
+==================================================
+
+r49 ran the placement stage of r48's flow from r48's 4_pdn.odb with
+``-keep_resize_below_overflow 0`` (``runs/trials/r49_keep_resize.patch``),
+so that both timing-driven iterations are virtual and only the flow's own
+repair_design and repair_timing after global placement add buffers:
+
+=============================  ==============  ===============
+Placement (5_place)            r47/r48         r49
+=============================  ==============  ===============
+Cell area                      887,748 um2     846,889 um2
+Utilization (bound 43.5%)      45.8%           44.2%
+Repair buffers                 149,550 um2     95,887 um2
+Trees of 1 to 8 sinks          6,672 buffers   1,272 buffers
+Setup repair, start            -1.058 ns, 930  -7.242 ns, 2,547
+Setup repair, end              +0.100 ns       -1.272 ns, 2,070
+Stage report, slow corner      -0.146 ns,      -1.275 ns,
+                               TNS -7.48 ns    TNS -408.30 ns
+=============================  ==============  ===============
+
+The placement comes 40,859 um2 smaller and still over its bound, and
+setup repair after global placement, limited to 2% of buffers as in the
+flow, does not recover what the placement-time rebuffering gave: the
+forwarding loop's operand registers lead the failing paths at -1.275 ns.
+Not taken. The buffers that the timing-driven placement keeps are what
+closes the loop at this stage; taking them out is a change to the
+placement and repair strategy as a whole, not a setting.
+
+3. Area recovery on the routed block
+====================================
+
+The routed block's extraction is the only timing that tracks sign-off
+(``runs/r43_r46_setup_closure.rst``, section 4), so area is recovered
+there, in the ECO, where a change can be judged on the slack sign-off
+will see. Two what-ifs on r47's routed database with the scaled SPEFs of
+its ECO's last extraction (``runs/trials/r47_unchecked_downsizing.tcl``)
+size cells down without any check:
+
+==============================================  ==========  ===========  =========
+Change, all at once                             Cells       Area (um2)   Setup
+                                                                         (ns, TNS)
+==============================================  ==========  ===========  =========
+None (r47 as routed)                            --          --           +0.0005,
+                                                                         0.000
+Data cells one size down where the slack        3,354       -16,036      -0.598,
+through them exceeds 0.3 ns                                              -43.06
+Leaf clock buffers outside the operand groups   640         -13,935      -0.041,
+to buf_8                                                                 -0.078
+The same to buf_4                               640         -19,741      -0.247,
+                                                                         -4.32
+==============================================  ==========  ===========  =========
+
+The data cells' worst path is an SRAM data input whose last buffer, left
+as a buf_1, drives 0.30 pF; sized down by one step everywhere, every data
+cell with a smaller size would give 30,706 um2 at most (r47). The leaf
+buffers drive 34 fF at the median and 50 fF at the 90th percentile; one
+drove 210 fF.
+
+``flow/area_recovery.tcl`` therefore judges each change on its own, in
+the ECO's first round, after the round's setup sizing:
+
+- Data cells outside the clock network whose output's setup slack is
+  0.25 ns or more go one size down, largest slack first. A change stays
+  if the slack at the cell's output is still 0.10 ns or more and its net
+  stays within 90% of its slew and capacitance limits; otherwise the cell
+  goes back. Nets into the SRAMs are left out.
+- Leaf clock buffers (buf_16 driving flip-flops only) outside the operand
+  groups' trees go to buf_8. A change stays if the setup slack at the
+  flops' outputs stays 0.10 ns or more (or loses nothing) and the hold
+  slack at their data inputs 0.03 ns or more (or loses nothing), with the
+  output's capacitance within 90% of its limit.
+
+On r47's routed database without routing
+(``runs/trials/r47_area_whatif.tcl``):
+
+=====================================  =====================  ===========  ==============
+Step                                   Changed / candidates   Area (um2)   Setup (ns, TNS)
+=====================================  =====================  ===========  ==============
+None (r47 as routed)                   --                     --           +0.0005, 0.000
+Data cells                             3,318 / 3,625          -16,420      see below
+Leaf clock buffers to buf_8            607 / 640              -13,216      -0.0050, -0.008
+=====================================  =====================  ===========  ==============
+
+Together 29,636 um2, 3.0% of the cell area: the routed utilization would
+go from 49.04% to 47.90%, still over 46.5%. The electrical violators
+read the same before and after (the fanout lines of the functional
+mode's report, which sign-off's own reading passes on r47). Applied at
+once in a new session (``diag`` runs on the lists the steps wrote), the
+3,318 data changes read -0.0231 ns (TNS -0.074 ns), and with the clock
+changes -0.0050 ns (TNS -0.008 ns). No cell on the worst path was
+changed. Its o21ai_1 ``_129202_`` had a side input whose driver went one
+size down: the timer carries the worst slew of all of a cell's inputs to
+its output, so the slower edge on that input (0.109 to 0.154 ns at the
+output) reached the path through ``_129204_``, ``_129206_`` and
+``place25068`` and took 0.050 ns from it (+0.027 to -0.023 ns). The check
+at the changed cell's own output cannot see that.
+
+A second version of the data step (``runs/trials/r50_next_stage_check.patch``)
+also reads the setup slack at the outputs of the cells that the changed
+cell drives, before and after, and undoes the change where one of them
+falls under the kept slack and below its value before. On the same
+database:
+
+=====================================  =====================  ===========  ==============
+Step, second version                   Changed / candidates   Area (um2)   Setup (ns, TNS)
+=====================================  =====================  ===========  ==============
+Data cells                             3,248 / 3,625          -16,152      +0.0004, 0.000
+Leaf clock buffers to buf_8            607 / 640              -13,216      +0.0004, 0.000
+=====================================  =====================  ===========  ==============
+
+It keeps 29,368 um2 of the 29,636 and loses no slack on the old wires.
+The data step took 1,051 s at three threads on a loaded machine (579 s
+for the first version at four). r50 had started with the first version
+before this was found; the second is not yet in the flow.
+
+4. r48 and r50
+==============
+
+r48 ran ``make THREADS=8 signoff`` in a clean clone of 863624d, the commit
+of release 1.4's notes, with nothing taken over from another build. Its
+``signoff run`` read SIGNOFF PASS (29 passed; the lock is not applicable
+outside the project's own folder), and of the project's scripts only the
+utilization report failed (49.04% routed, 45.77% placed), so ``make
+signoff`` ended with an error. Every database from the floorplan to
+``9_final.odb``, the final netlist and every report under
+``build/flow/reports`` equal r47's byte for byte, as does the routed
+picture drawn from r48's GDS; the one new report is the global-route setup
+list, which r47 had lost to a name clash. The flow therefore repeats
+exactly at eight threads from a clean checkout. A later ``make
+picture-routed`` in r48's folder without ``THREADS=8`` took the stamps for
+stale and rebuilt the floorplan to placement at four threads (all four
+databases again equal to r47's) before it was stopped in the tree stage;
+no stage from the tree on was touched, and the sign-off figures come from
+the run before it.
+
+r50 runs ``make THREADS=8 signoff`` in a clean clone of ff064b1 (branch
+``area-eco``), the flow
+of 863624d with the two area steps in the ECO's first round and a third
+round allowed; its result is not recorded yet.

@@ -9,35 +9,36 @@ port. An AXI4-Lite slave on the 70 MHz control clock gives status, bank
 mapping and debug access. The block is implemented flat on IHP SG13G2 at
 140 MHz (7.14 ns at the slow corner).
 
-![Routed layout of run r47](doc/layout_routed.png)
+![Routed layout of run r48](doc/layout_routed.png)
 
-Routed layout of run r47 (flow of commit 33fe1d2, RTL fbecce5), release
-1.4: Metal2 to TopMetal1 from the GDS, the six SRAMs in two rows along the
-south edge, the memory channel between them and the logic above. Drawn by
-`scripts/gds_image.py` (`make picture-routed`). The loop picture
-(`doc/layout_loop.png`) and the placement picture are r41's.
+Routed layout of run r48 (a clean build of commit 863624d, RTL fbecce5),
+release 1.4: Metal2 to TopMetal1 from the GDS, the six SRAMs in two rows
+along the south edge, the memory channel between them and the logic above.
+Drawn by `scripts/gds_image.py` (`make picture-routed`); the picture equals
+r47's byte for byte. The loop picture (`doc/layout_loop.png`) and the
+placement picture are r41's.
 
 ## Status
 
-Release 1.4 passes sign-off: `signoff run signoff/vdp.toml --release` on
-the build of run r47 reads SIGNOFF PASS (30 checks passed, none open). The
-block is not yet signed off as a whole, because the project's utilization
-report still exceeds its derived bounds and no `make signoff` from a clean
-checkout of the flow of r47 has run yet. Its figures come from run r47, `make THREADS=8 signoff` in a
-clean clone of 33fe1d2 (RTL fbecce5) with the stages up to global route
-taken over from run r46 (a clean clone of a59050f, whose stage inputs equal
-33fe1d2's but for a comment in `flow/place.tcl`). The commits after 33fe1d2
-change documents, records, `signoff/pending` and the file name of one
-global-route report. Against release 1.3 the flow holds the scan controls
-as sign-off does for every setup repair and stage report, and the
-routed-block ECO reads every driver against its capacitance limit and
-every SRAM input against its own slew limit, and runs a second round from
-its own extraction
-([runs/r43_r46_setup_closure.rst](runs/r43_r46_setup_closure.rst)). The
-table gives each target against r47 and r41 (release 1.3) from sign-off and
-the project's scripts on their builds.
+Release 1.4 passes sign-off from a clean checkout. Run r48, `make
+THREADS=8 signoff` in a clean clone of 863624d (RTL fbecce5), rebuilt
+every stage, and its `signoff run` read SIGNOFF PASS (29 passed), as did
+`signoff run signoff/vdp.toml --release` on its build (30 passed); its
+databases, netlist and reports equal those of run r47 byte for byte, so
+r47's figures below are r48's. The block is not signed off as a whole,
+because the project's utilization report exceeds the bounds derived in
+the specification, and `make signoff` ends with that failure. Against
+release 1.3 the flow holds the scan controls as sign-off does for every
+setup repair and stage report, and the routed-block ECO reads every driver
+against its capacitance limit and every SRAM input against its own slew
+limit, and runs a second round from its own extraction
+([runs/r43_r46_setup_closure.rst](runs/r43_r46_setup_closure.rst)). Where
+the area goes, and what placement and the ECO can take back, is in
+[runs/r48_r50_area.rst](runs/r48_r50_area.rst). The table gives each
+target against r48 and r41 (release 1.3) from sign-off and the project's
+scripts on their builds.
 
-| Target | Specification | r47 (release) | r41 | State |
+| Target | Specification | r48 (release) | r41 | State |
 |---|---|---|---|---|
 | Bench on RTL, 12 runs | every run passes | 12 of 12 | 12 of 12 | met |
 | RTL bench from random initial values | every run passes | 24 of 24 | 24 of 24 | met |
@@ -62,7 +63,7 @@ the project's scripts on their builds.
 | Power, sustained workload, typical | -- | 45.11 mW | 45.09 mW | -- |
 | LVS | clean | pass | pass | met |
 | DRC, main decks | clean | clean | clean | met |
-| DRC, extra rules | clean | split decks clean on r46's GDS, flat deck stopped | split decks clean, flat deck unfinished | open |
+| DRC, extra rules | clean | split decks clean on r48's GDS, flat deck stopped | split decks clean, flat deck unfinished | open |
 | Crossings | pass | pass | pass | met |
 
 The open items are listed below with their best figure, and
@@ -70,12 +71,15 @@ The open items are listed below with their best figure, and
 The releases are described in [runs/releases.rst](runs/releases.rst), and the
 known weaknesses in section 12 of [doc/integration.rst](doc/integration.rst).
 
-- Utilization, 45.77% placed and 49.04% routed (r47) against derived bounds
-  of 43.5% and 46.5%; area recovery on paths with positive slack has not been
-  tried since setup passed
+- Utilization, 45.77% placed and 49.04% routed (r48) against derived bounds
+  of 43.5% and 46.5%. Half the placed repair buffers (72,919 um2) serve nets
+  that need none for fanout; placement without them (r49) came 40,859 um2
+  smaller and 1.1 ns worse on setup. Area recovery in the routed-block ECO
+  reads about 29,400 um2 back on r47 without routing, which still leaves
+  about 47.9%; its first run (r50) is not finished
 - The kit's extra DRC rules, which sign-off does not run: the three split
-  decks clean on r46's GDS, not run on r47's, whose ECO changed about 90
-  cells more; the flat deck has never finished
+  decks are clean on r48's GDS (811, 799 and 651 s); the flat deck has
+  never finished
 - Setup passes by 0.5 ps, so the block has no setup margin at the slow corner
 - The read select decoded ahead of the IN register passes the RTL bench,
   coverage, mutants and a review, but its placement read -3.1 ns on the
