@@ -64,6 +64,7 @@ r46    fbecce5 / a59050f           sign-off        -0.201    -1.32      (0.026) 
 r47    fbecce5 / 33fe1d2           sign-off        +0.0005   0.00       (0.026)          0         clean  972,308
 r48    fbecce5 / 863624d           sign-off        +0.0005   0.00       (0.026)          0         clean  972,308
 r49    fbecce5 / 863624d, trial    placement       -1.275    -408.30    --               not run   --     846,889
+r50    fbecce5 / ff064b1, trial    routing ECO     -0.047    -0.16      --               0         --     942,746
 =====  ==========================  ==============  ========  =========  ===============  ========  =====  ==========
 
 runs/signoff.csv holds the figures that sign-off's record check compares
@@ -103,5 +104,5 @@ against. It is written by ``signoff run signoff/vdp.toml --record``.
 - r37_r42_setup_closure.rst: release 1.2 rebuilt and its loop measured by slot; the operand clock gates on a chain of their own, taken (loop -0.324 to -0.078 ns); clones of the final forwarding gate, select copies and buffering in the ECO, not taken; the run of release 1.3
 - r43_r46_setup_closure.rst: the scan controls held for setup repair, why the failing nets extract heavy and how estimates correlate, setup repair at global route (r43, stopped), the read select ahead of the IN register (r44, not taken), the ECO's capacitance scan, r46, and r47 with the ECO's second round, the run of release 1.4
 - r45_loop_arrangement.rst: the loop's ALUs around a column of forwarding muxes and operand registers; worse at the tree stage, not taken
-- r48_r50_area.rst: where the cell area goes (half the placed repair buffers serve nets of eight sinks or fewer), placement without the placer's kept buffers (r49, not taken), area recovery in the routed-block ECO (r50), and the clean rebuild of release 1.4 (r48)
+- r48_r50_area.rst: where the cell area goes (half the placed repair buffers serve nets of eight sinks or fewer), placement without the placer's kept buffers (r49, not taken), area recovery in the routed-block ECO (r50: 47.90% routed, setup -0.047 ns, not taken), and the clean rebuild of release 1.4 (r48)
 - releases.rst: releases 1.0 to 1.4 on r21, r24, r35, r41 and r47 (rebuilt clean as r48), how each was built, what changed and what stayed open

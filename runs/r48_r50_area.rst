@@ -199,7 +199,63 @@ databases again equal to r47's) before it was stopped in the tree stage;
 no stage from the tree on was touched, and the sign-off figures come from
 the run before it.
 
-r50 runs ``make THREADS=8 signoff`` in a clean clone of ff064b1 (branch
-``area-eco``), the flow
-of 863624d with the two area steps in the ECO's first round and a third
-round allowed; its result is not recorded yet.
+r50 ran ``make THREADS=8 signoff`` in a clean clone of ff064b1 (branch
+``area-eco``), the flow of 863624d with the two area steps in the ECO's
+first round (the first version of the data step) and a third round
+allowed. Up to the routed block before the ECO it repeats r48. The ECO's
+rounds, from its ``reports/eco.txt``, scan controls held for setup:
+
+==========  ===========  ==========  =========================================
+Round       Setup (ns)   TNS (ns)    Changes
+==========  ===========  ==========  =========================================
+before      -0.868       -54.60      --
+1           -0.889       -37.13      4,033 cells, 7,397 nets: 3,379 of 3,690
+                                     data cells down (16,747 um2), 610 of 640
+                                     leaf clock buffers to buf_8 (13,281 um2),
+                                     setup sizing, 5 slew and 5 capacitance
+                                     fixes, 3 hold cells
+2           -0.131       -2.73       64 cells (setup sizing), 139 nets
+3           -0.047       -0.16       17 cells, 44 nets
+==========  ===========  ==========  =========================================
+
+r48's ECO read -0.210 ns after its first round and 0.000 ns after its
+second. The routed block of r50 after the third round has 942,746 um2 of
+cells (``scripts/utilization.tcl`` on its ``8_route.odb``): 47.90% against
+the bound of 46.5%, from 49.04% on r48, 29,562 um2 less. Setup misses by
+0.047 ns, so r50 is not a release. Its sign-off, in ``make signoff``,
+read the same: setup -0.046988 ns at the slow corner on 5 of 9,886
+endpoints (TNS -0.160 ns), the worst from slot 3's units' operand register
+to SRAM 3's ``A_ADDR[3]``, the only failing item of the slack group; hold,
+electrical, placement, parasitics, equivalence and corners passed. The
+later groups were still running when this was written.
+
+Why the first round lost 0.889 ns where the what-ifs lost at most
+0.023 ns: the worst path after it runs from ``g_in[1]``'s source index
+through the register file read decode into slot 1's operand registers,
+where the and3 ``_119841_`` drives 0.20 pF. On the extraction before the
+ECO (standalone session on r48's ``8_route_before_eco.odb``) the slack at
+its output is -0.189 ns. In the ECO's first round the setup sizing sized
+``place32746`` on that path up from buf_2 to buf_4; the data step then read
+0.740 ns of slack at these cells' outputs and took ``_119841_`` from and3_2
+to and3_1, ``place32746`` back to buf_2 and ``place32745`` from buf_8 to
+buf_4. The routing session times a net whose driver has changed on
+estimated parasitics once ``global_route -start_incremental`` has begun
+(the log's EST-0026 warnings, "Missing route to pin", name such pins,
+``_119841_/X`` among them), and after the setup sizing those estimates
+left the path 0.93 ns lighter than its extraction. The what-ifs, in a
+session without incremental routing, kept the extracted parasitics of
+every changed net and read the same path correctly. The ECO's first
+version therefore judged its area changes on wrong loads, and the next two
+rounds' sizing won back all but 0.047 ns.
+
+The steps belong before ``global_route -start_incremental`` and before the
+setup sizing, as the what-ifs ran them, with the second version's check of
+the next stage. Commit 956cb06 on the branch ``area-eco`` makes both
+changes and corrects the comment of ff064b1 that put the what-if's
+-0.023 ns down to incremental timing (it was the slew carried through a
+side input, above); it has not been run, and whether the routing session
+keeps a changed net's extraction before incremental routing begins is not
+yet shown. The area they gave back on r50 (29,562 um2) still leaves 47.90%,
+1.4 points over the routed bound, and the placed bound is untouched by
+any ECO: meeting both needs the placement to keep fewer buffers (section
+2) with the loop closed some other way.

@@ -88,4 +88,5 @@ The area work of r48 to r50 (``runs/r48_r50_area.rst``) left these:
 
 ``r47_unchecked_downsizing.tcl`` and ``r47_area_whatif.tcl`` source
 ``flow/area_recovery.tcl``, which comes with the flow of ff064b1 (branch
-``area-eco``).
+``area-eco``). 956cb06 on that branch carries the second version of the
+data step.

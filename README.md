@@ -75,8 +75,9 @@ known weaknesses in section 12 of [doc/integration.rst](doc/integration.rst).
   of 43.5% and 46.5%. Half the placed repair buffers (72,919 um2) serve nets
   that need none for fanout; placement without them (r49) came 40,859 um2
   smaller and 1.1 ns worse on setup. Area recovery in the routed-block ECO
-  reads about 29,400 um2 back on r47 without routing, which still leaves
-  about 47.9%; its first run (r50) is not finished
+  (r50) took 29,562 um2 off, to 47.90% routed, and missed setup by
+  0.047 ns, because its first version judged the changes on estimated
+  parasitics; the corrected steps are on the branch `area-eco`, not run
 - The kit's extra DRC rules, which sign-off does not run: the three split
   decks are clean on r48's GDS (811, 799 and 651 s); the flat deck has
   never finished
