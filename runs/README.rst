@@ -64,7 +64,7 @@ r46    fbecce5 / a59050f           sign-off        -0.201    -1.32      (0.026) 
 r47    fbecce5 / 33fe1d2           sign-off        +0.0005   0.00       (0.026)          0         clean  972,308
 r48    fbecce5 / 863624d           sign-off        +0.0005   0.00       (0.026)          0         clean  972,308
 r49    fbecce5 / 863624d, trial    placement       -1.275    -408.30    --               not run   --     846,889
-r50    fbecce5 / ff064b1, trial    routing ECO     -0.047    -0.16      --               0         --     942,746
+r50    fbecce5 / ff064b1, trial    sign-off        -0.047    -0.16      pass             0         clean  942,746
 =====  ==========================  ==============  ========  =========  ===============  ========  =====  ==========
 
 runs/signoff.csv holds the figures that sign-off's record check compares

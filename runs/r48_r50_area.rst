@@ -225,9 +225,10 @@ the bound of 46.5%, from 49.04% on r48, 29,562 um2 less. Setup misses by
 0.047 ns, so r50 is not a release. Its sign-off, in ``make signoff``,
 read the same: setup -0.046988 ns at the slow corner on 5 of 9,886
 endpoints (TNS -0.160 ns), the worst from slot 3's units' operand register
-to SRAM 3's ``A_ADDR[3]``, the only failing item of the slack group; hold,
-electrical, placement, parasitics, equivalence and corners passed. The
-later groups were still running when this was written.
+to SRAM 3's ``A_ADDR[3]``, the only failing item of the slack group. It
+ended SIGNOFF FAIL with 27 passed, failed on slack and on the record
+(whose figures are r48's); hold, electrical, routing, antennas, IR drop,
+LVS and the main DRC decks passed.
 
 Why the first round lost 0.889 ns where the what-ifs lost at most
 0.023 ns: the worst path after it runs from ``g_in[1]``'s source index
