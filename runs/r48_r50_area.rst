@@ -260,3 +260,40 @@ yet shown. The area they gave back on r50 (29,562 um2) still leaves 47.90%,
 1.4 points over the routed bound, and the placed bound is untouched by
 any ECO: meeting both needs the placement to keep fewer buffers (section
 2) with the loop closed some other way.
+
+5. The steps written again (r51)
+================================
+
+The branch ``area-eco`` (ff064b1, 956cb06) never reached this repository,
+so neither version of ``flow/area_recovery.tcl`` is here. The steps were
+written again from sections 3 and 4 as ``runs/trials/r51_area_recovery.patch``
+(against the flow of 2a8873c, which is 863624d's): both steps in the ECO's
+first round, after the round's net signatures are recorded and before
+``remove_fillers`` and ``global_route -start_incremental``, so that they
+time the round's extraction; the data step with the check of the next
+stage's outputs (the second version); three rounds. Two things differ from
+section 3. The clock step tries buf_4 first and buf_8 only where buf_4
+fails a check. The clock network is traced from the port ``clk`` alone:
+``clk_ctrl`` is generated behind a gate on that network.
+
+A trial of the two steps on r51's ``6_cts.odb`` with placement-estimated
+parasitics (not the routed extraction that the ECO uses, so only a check
+that the steps run and an estimate of their reach) took 219 s at four
+threads:
+
+=====================================  =====================  ===========
+Step                                   Changed / candidates   Area (um2)
+=====================================  =====================  ===========
+Leaf clock buffers (599 to buf_4,      618 / 640              -18,890
+19 to buf_8); 107 leaves inside the
+operand groups left
+Data cells (131 cells into SRAM        3,228 / 3,349          -15,981
+inputs left out)
+=====================================  =====================  ===========
+
+r51 is ``make THREADS=8 signoff`` of the patch applied (commit cdf06ef,
+not on the main line), in a clone of 2a8873c whose stages from synthesis
+to global route were built first and kept, since the patch changes none
+of their inputs (the stamps list the same checksums). Its placement reads
+as r48's (-0.146 ns, TNS -7.48 ns, 45.8%). Its result is not in this
+record.

@@ -86,7 +86,14 @@ The area work of r48 to r50 (``runs/r48_r50_area.rst``) left these:
 - ``r47_apply_area_list.tcl``: a list of area changes that
   ``r47_area_whatif.tcl`` wrote, applied at once in a new session.
 
-``r47_unchecked_downsizing.tcl`` and ``r47_area_whatif.tcl`` source
-``flow/area_recovery.tcl``, which comes with the flow of ff064b1 (branch
-``area-eco``). 956cb06 on that branch carries the second version of the
-data step.
+- ``r51_area_recovery.patch``: both area steps in the ECO's first round,
+  before incremental routing, with the second version's check, written
+  again because the branch ``area-eco`` (ff064b1, 956cb06) is not in this
+  repository; against the flow of 2a8873c (``runs/r48_r50_area.rst``,
+  section 5).
+
+``r47_unchecked_downsizing.tcl``, ``r47_area_whatif.tcl`` and
+``r50_next_stage_check.patch`` name ``flow/area_recovery.tcl`` of
+ff064b1, which is lost; ``r51_area_recovery.patch`` carries the file as
+written again, whose procedures differ in name and arguments, so those
+scripts do not run against it unchanged.

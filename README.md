@@ -77,7 +77,8 @@ known weaknesses in section 12 of [doc/integration.rst](doc/integration.rst).
   smaller and 1.1 ns worse on setup. Area recovery in the routed-block ECO
   (r50) took 29,562 um2 off, to 47.90% routed, and missed setup by
   0.047 ns, because its first version judged the changes on estimated
-  parasitics; the corrected steps are on the branch `area-eco`, not run
+  parasitics; the corrected steps, written again as
+  `runs/trials/r51_area_recovery.patch`, have not finished a run
 - The kit's extra DRC rules, which sign-off does not run: the three split
   decks are clean on r48's GDS (811, 799 and 651 s); the flat deck has
   never finished
