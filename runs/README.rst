@@ -65,6 +65,7 @@ r47    fbecce5 / 33fe1d2           sign-off        +0.0005   0.00       (0.026) 
 r48    fbecce5 / 863624d           sign-off        +0.0005   0.00       (0.026)          0         clean  972,308
 r49    fbecce5 / 863624d, trial    placement       -1.275    -408.30    --               not run   --     846,889
 r50    fbecce5 / ff064b1, trial    sign-off        -0.047    -0.16      pass             0         clean  942,746
+r51    fbecce5 / cdf06ef, trial    sign-off        -0.036    -0.06      pass             0         clean  940,745
 =====  ==========================  ==============  ========  =========  ===============  ========  =====  ==========
 
 runs/signoff.csv holds the figures that sign-off's record check compares

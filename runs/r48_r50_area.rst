@@ -295,5 +295,42 @@ r51 is ``make THREADS=8 signoff`` of the patch applied (commit cdf06ef,
 not on the main line), in a clone of 2a8873c whose stages from synthesis
 to global route were built first and kept, since the patch changes none
 of their inputs (the stamps list the same checksums). Its placement reads
-as r48's (-0.146 ns, TNS -7.48 ns, 45.8%). Its result is not in this
-record.
+as r48's (-0.146 ns, TNS -7.48 ns, 45.8%), and its ECO starts from r48's
+extraction (-0.868 ns, TNS -54.60 ns). From its ``reports/eco.txt``, scan
+controls held for setup:
+
+==================  ===========  ==========  =========================================
+Round               Setup (ns)   TNS (ns)    Changes
+==================  ===========  ==========  =========================================
+before              -0.868       -54.60      --
+area steps (own     -0.834       -47.55      2,753 of 3,132 data cells down
+timing, routed                               (13,365 um2), 603 of 640 leaf clock
+extraction)                                  buffers down (18,391 um2)
+1                   -0.180       -2.48       3,425 cells new or resized, 6,263 nets
+2                   -0.011       -0.02       26 cells, 55 nets
+3                   -0.036       -0.06       7 cells, 6 nets
+==================  ===========  ==========  =========================================
+
+Judged on the extraction, the area steps lost nothing: round 1 ended at
+-0.180 ns where r48's ended at -0.210 ns and r50's at -0.889 ns. The
+third round's sizing, judged on its own timing with the old wires, read
+0.025 ns worse once extracted, and the ECO keeps the last round, not the
+best.
+
+Sign-off in ``make signoff``: SIGNOFF FAIL, 27 passed, failed on slack and
+on the record. Setup misses by 0.035786 ns at the slow corner on 2 of
+9,886 endpoints (TNS -0.058 ns), from ``u_core.g_in[2]``'s source index
+bit 20 through the register file read decode into slot 2's operand
+register ``g_register[2].q[40]``, the class that the read select trial
+(r44) addresses; hold +0.0287 ns, electrical, LVS, DRC, IR drop,
+antennas, routing and gate-level simulation pass. The record fails on the
+cell area (940,745 um2 against 973,020) and power (41.27 mW against
+45.09 mW), both from the area recovered. Of the project's scripts only the
+utilization report fails: 47.82% routed (from 49.04% on r48, 31,563 um2
+less) and 45.77% placed, against 46.5% and 43.5%.
+
+r51 is not a release: release 1.4 (r48) passes setup and r51 does not.
+The patch stays a trial. Next: keep the best round's database in the ECO
+(round 2 read -0.011 ns), and a round whose sizing is limited to the
+failing endpoints' paths; the routed bound still needs 34,200 um2 more,
+and the placed bound is not touched by any ECO.

@@ -77,8 +77,9 @@ known weaknesses in section 12 of [doc/integration.rst](doc/integration.rst).
   smaller and 1.1 ns worse on setup. Area recovery in the routed-block ECO
   (r50) took 29,562 um2 off, to 47.90% routed, and missed setup by
   0.047 ns, because its first version judged the changes on estimated
-  parasitics; the corrected steps, written again as
-  `runs/trials/r51_area_recovery.patch`, have not finished a run
+  parasitics. The corrected steps (`runs/trials/r51_area_recovery.patch`,
+  run as r51) took 31,563 um2 off, to 47.82% routed, and missed setup by
+  0.036 ns on 2 endpoints, so they stay a trial
 - The kit's extra DRC rules, which sign-off does not run: the three split
   decks are clean on r48's GDS (811, 799 and 651 s); the flat deck has
   never finished
