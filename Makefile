@@ -106,7 +106,7 @@ $(STAMPS)/7_groute.odb.hash: private reads := flow/global_route.tcl $(SETUP)
 
 $(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/7_groute.odb $(STAMPS)/8_route.odb.hash
 	$(call stage,detail_route)
-$(STAMPS)/8_route.odb.hash: private reads := flow/detail_route.tcl flow/route_eco.tcl flow/extract.tcl flow/cut_resistances.tcl $(SETUP)
+$(STAMPS)/8_route.odb.hash: private reads := flow/detail_route.tcl flow/route_eco.tcl flow/area_recovery.tcl flow/extract.tcl flow/cut_resistances.tcl $(SETUP)
 
 $(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_route.odb $(STAMPS)/9_final.odb.hash
 	$(call stage,finish)

@@ -14,16 +14,19 @@
 #      cut resistances, capacitance scaled by 1.12 at the slow corner and
 #      0.88 at the fast one), in a session of its own (flow/extract.tcl),
 #      and time both corners on it;
-#   2. size up and swap pins on failing setup paths (no new nets);
-#   3. put a buffer beside the driver of every net whose slew comes within
+#   2. in the first round only, size down cells with setup slack to spare
+#      and leaf clock buffers, each change judged on that extraction
+#      (flow/area_recovery.tcl);
+#   3. size up and swap pins on failing setup paths (no new nets);
+#   4. put a buffer beside the driver of every net whose slew comes within
 #      10% of the limit, and size up or buffer the driver of every net whose
 #      capacitance comes within 10% of its pin's limit;
-#   4. put a delay cell before every hold endpoint under the hold margin,
+#   5. put a delay cell before every hold endpoint under the hold margin,
 #      where the endpoint's setup slack leaves room for it;
-#   5. legalize only the new and resized cells, route the changed nets
+#   6. legalize only the new and resized cells, route the changed nets
 #      inside the same detailed routing, repair antennas as before;
-#   6. save the routed database, extract it again and report.
-# A second round follows from that extraction while setup still misses.
+#   7. save the routed database, extract it again and report.
+# A further round follows from that extraction while setup still misses.
 #
 # Hold: the scan links from the multiply units' gated E2 registers to
 # ungated registers read +0.100 ns at the hold stage and +0.03 ns or more at
@@ -125,9 +128,11 @@ proc eco_net_capacitance {name} {
 
 # Each round's sizing is judged by its own timing, in which the new and
 # resized cells keep the old wires, and the extraction after the round read
-# 0.03 ns worse on r41. A second round starts from that extraction while
-# setup still misses.
-set eco_rounds 2
+# 0.03 ns worse on r41. A further round starts from that extraction while
+# setup still misses. The area steps of the first round leave more for the
+# sizing of the later ones: r50 took three rounds.
+set eco_rounds 3
+source flow/area_recovery.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set out [open $build/reports/eco.txt w]
@@ -199,6 +204,18 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
         dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
     }
     set signatures_before [eco_net_signatures]
+
+    # Area recovery in the first round, on the extraction that the round
+    # starts from and before incremental routing begins (flow/area_recovery.tcl)
+    set area_lines {}
+    if {$eco_round == 1} {
+        lassign [area_recover_data $build/reports/eco_area_data.txt] line data_saved
+        lappend area_lines $line
+        lassign [area_recover_clock $build/reports/eco_area_clock.txt] line clock_saved
+        lappend area_lines $line
+        set area_figures [eco_summary "area"]
+        lappend area_lines [format "after the area steps: slow setup %.3f ns, tns %.2f ns, fast hold %.4f ns" {*}$area_figures]
+    }
 
     remove_fillers
     global_route -start_incremental
@@ -418,6 +435,7 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
         > $build/reports/eco_after_hold_fast.rpt
 
     puts $out [format "round %d  slow setup %.3f ns, tns %.2f ns, fast hold %.4f ns" $eco_round {*}$after_figures]
+    foreach line $area_lines { puts $out "  $line" }
     puts $out "  cells new or resized: [llength $moved]"
     puts $out "  nets changed: $changed"
     puts $out "  nets given a slew buffer: [llength $slew_fixed]"
