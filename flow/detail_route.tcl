@@ -23,8 +23,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 }
 save_stage 8_route_before_eco
 
-# Timing ECO on the routed block, in this session; it saves 8_route
+# Timing ECO on the routed block, in this session; it saves each round's
+# database, checks its antennas and keeps the best round as 8_route
 # (flow/route_eco.tcl)
 source flow/route_eco.tcl
-
-check_antennas -report_file $build/reports/antenna.rpt

@@ -25,8 +25,13 @@
 #      where the endpoint's setup slack leaves room for it;
 #   6. legalize only the new and resized cells, route the changed nets
 #      inside the same detailed routing, repair antennas as before;
-#   7. save the routed database, extract it again and report.
+#   7. save the routed database as the round's own, check antennas on it,
+#      extract it again and report.
 # A further round follows from that extraction while setup still misses.
+# The stage keeps the round whose extraction reads the best setup slack,
+# not the last one: on r51 the third round's sizing, judged with the old
+# wires, read 0.025 ns worse once extracted (-0.011 ns after the second
+# round, -0.036 ns after the third), and the last round was kept.
 #
 # Hold: the scan links from the multiply units' gated E2 registers to
 # ungated registers read +0.100 ns at the hold stage and +0.03 ns or more at
@@ -128,10 +133,16 @@ proc eco_net_capacitance {name} {
 
 # Each round's sizing is judged by its own timing, in which the new and
 # resized cells keep the old wires, and the extraction after the round read
-# 0.03 ns worse on r41. A further round starts from that extraction while
-# setup still misses. The area steps of the first round leave more for the
-# sizing of the later ones: r50 took three rounds.
-set eco_rounds 3
+# 0.03 ns worse on r41 and 0.025 ns worse in r51's third round. The sizing
+# therefore aims at a margin of 0.05 ns, so that the rerouted wires of the
+# changed cells leave the endpoints it repaired at zero or better. A further
+# round starts from that extraction while setup still misses. The area
+# steps of the first round leave more for the sizing of the later ones:
+# r50 and r51 took three rounds.
+set eco_rounds 4
+set eco_setup_margin 0.05
+set eco_best_round 0
+set eco_best_figures {}
 source flow/area_recovery.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -227,7 +238,7 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     # Buffering inside incremental routing stopped with RSZ-0074 on the routed
     # r11 block, so no move here adds a net.
     hold_scan_controls
-    repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap" -verbose
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap" -verbose
     free_scan_controls
 
     # -------------------------------------------------------------------------
@@ -426,13 +437,23 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     # Result
     # -------------------------------------------------------------------------
 
-    save_stage 8_route
-    eco_extract 8_route eco_after
+    save_stage 8_route_round_$eco_round
+    check_antennas -report_file $build/reports/antenna_round_$eco_round.rpt
+    eco_extract 8_route_round_$eco_round eco_after_round_$eco_round
     set after_figures [eco_summary "round $eco_round"]
     report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} \
-        > $build/reports/eco_after_setup_slow.rpt
+        > $build/reports/eco_after_setup_slow_round_$eco_round.rpt
     report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout} \
-        > $build/reports/eco_after_hold_fast.rpt
+        > $build/reports/eco_after_hold_fast_round_$eco_round.rpt
+
+    # Best setup slack, then the smaller total negative slack
+    set eco_last_round $eco_round
+    lassign $after_figures setup tns
+    if {$eco_best_round == 0 || $setup > [lindex $eco_best_figures 0]
+        || ($setup == [lindex $eco_best_figures 0] && $tns > [lindex $eco_best_figures 1])} {
+        set eco_best_round $eco_round
+        set eco_best_figures $after_figures
+    }
 
     puts $out [format "round %d  slow setup %.3f ns, tns %.2f ns, fast hold %.4f ns" $eco_round {*}$after_figures]
     foreach line $area_lines { puts $out "  $line" }
@@ -450,4 +471,23 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
 
     if {[lindex $after_figures 0] >= 0.0} break
 }
+
+# The stage's database and reports are the best round's. The session holds
+# the last round, so nothing after this point may save it.
+puts $out [format "kept     round %d: slow setup %.3f ns, tns %.2f ns, fast hold %.4f ns" \
+               $eco_best_round {*}$eco_best_figures]
 close $out
+puts [format "eco: round %d kept (slow setup %.3f ns) of %d" $eco_best_round [lindex $eco_best_figures 0] $eco_last_round]
+if {$eco_best_round == $eco_last_round} {
+    save_stage 8_route
+} else {
+    file copy -force $build/8_route_round_$eco_best_round.odb $build/8_route.odb
+}
+file copy -force $build/reports/antenna_round_$eco_best_round.rpt $build/reports/antenna.rpt
+foreach kind {setup_slow hold_fast} {
+    file copy -force $build/reports/eco_after_${kind}_round_$eco_best_round.rpt \
+        $build/reports/eco_after_$kind.rpt
+}
+foreach corner $::corners {
+    file copy -force $build/eco_after_round_${eco_best_round}_$corner.spef $build/eco_after_$corner.spef
+}
