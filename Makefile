@@ -31,7 +31,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan pdn place cts groute route gds ci-flow check-flow clean-flow \
+.PHONY: synth floorplan scan pdn place cts groute route skew gds ci-flow check-flow clean-flow \
         bench xcheck early ci cases picture picture-routed scan-shift tree-report regfile-paths utilization \
         final-scan-shift signoff adopt-stamps check-stamps bench-random hold-buffers loop-report slot-matrix picture-loop FORCE
 
@@ -43,6 +43,7 @@ place:     $(FLOW_BUILD)/5_place.odb
 cts:       $(FLOW_BUILD)/6_cts.odb
 groute:    $(FLOW_BUILD)/7_groute.odb
 route:     $(FLOW_BUILD)/8_route.odb
+skew:      $(FLOW_BUILD)/8_skew.odb
 gds:       $(FLOW_BUILD)/vdp.gds
 
 # -----------------------------------------------------------------------------
@@ -108,7 +109,11 @@ $(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/7_groute.odb $(STAMPS)/8_route.odb.hash
 	$(call stage,detail_route)
 $(STAMPS)/8_route.odb.hash: private reads := flow/detail_route.tcl flow/route_eco.tcl flow/area_recovery.tcl flow/extract.tcl flow/cut_resistances.tcl $(SETUP)
 
-$(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_route.odb $(STAMPS)/9_final.odb.hash
+$(FLOW_BUILD)/8_skew.odb: $(FLOW_BUILD)/8_route.odb $(STAMPS)/8_skew.odb.hash
+	$(call stage,skew_eco)
+$(STAMPS)/8_skew.odb.hash: private reads := flow/skew_eco.tcl $(SETUP)
+
+$(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_skew.odb $(STAMPS)/9_final.odb.hash
 	$(call stage,finish)
 $(STAMPS)/9_final.odb.hash: private reads := flow/finish.tcl $(SETUP)
 
@@ -367,7 +372,8 @@ STAGE_CHAIN := 1_synth.v: \
                6_cts.odb:6_hold.odb \
                7_groute.odb:6_cts.odb \
                8_route.odb:7_groute.odb \
-               9_final.odb:8_route.odb \
+               8_skew.odb:8_route.odb \
+               9_final.odb:8_skew.odb \
                vdp.gds:9_final.odb \
                $(VIEW_CORNERS:%=views/vdp_%.lib:9_final.odb) \
                $(foreach corner,$(VIEW_CORNERS),views/vdp_shift_$(corner).lib:views/vdp_$(corner).lib) \

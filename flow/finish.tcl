@@ -3,7 +3,7 @@
 # =============================================================================
 
 source flow/setup.tcl
-load_stage 8_route 1
+load_stage 8_skew 1
 
 # The block carries no metal fill. The chip fills and checks density over
 # the whole die, and TopMetal2, which the platform's fill rules also cover,
