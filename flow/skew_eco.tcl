@@ -20,11 +20,11 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set in_gates [dict create]
 for {set slot 0} {$slot < 4} {incr slot} {
-    set name u_core.g_in\[$slot\].u_register.u_gate.u_gate
-    if {[$block findInst $name] eq "NULL"} {
-        error "skew_eco: no IN register clock gate $name"
+    set cell [get_cells -quiet u_core.g_in\[$slot\].u_register.u_gate.u_gate]
+    if {[llength $cell] != 1} {
+        error "skew_eco: no IN register clock gate for slot $slot"
     }
-    dict set in_gates $name 1
+    dict set in_gates [[sta::sta_to_db_inst $cell] getName] 1
 }
 
 # Every clock sink below a cell, through buffers, is an IN register gate
