@@ -12,7 +12,18 @@ on Metal1 to Metal5 and its power grid on Metal5 and TopMetal1, and it
 leaves TopMetal2 to the chip. Its views are written from the routed
 database by ``make views`` (section 10).
 
-Figures in these notes name the run that measured them. Release 1.4 is
+Figures in these notes name the run that measured them. Release 1.5 is
+run r54 (``runs/releases.rst``, section 6). It differs from release 1.4 in
+the routed block only: data cells and leaf clock buffers sized down where
+the extraction leaves slack, and one balancing buffer taken out of the
+tree ahead of the IN register gates. Its pins, outline, supplies and
+constraints are release 1.4's. On r54 setup passes by 0.0079 ns and hold
+by 0.026 ns, and the clock tree reads 0.536 ns of skew and 2.513 ns of
+insertion at the slow corner. r54's views were written by its ``make
+signoff`` and have not been read back, so the read-back margins below are
+r48's.
+
+Release 1.4 is
 run r47, the routing stage and all after it rebuilt with the flow of
 33fe1d2 on r46's placement, tree and global route (``runs/releases.rst``,
 section 5), on the same RTL, and run r48 rebuilt it from a clean checkout
@@ -460,8 +471,8 @@ that measured it.
 =============================================  =============================================  =============
 Item                                           Figure                                         Run
 =============================================  =============================================  =============
-Utilization after placement                    45.77% against the 43.5% bound                 r48
-Utilization after routing                      49.04% against the 46.5% bound                 r48
+Utilization after placement                    45.77% against the 43.5% bound                 r54
+Utilization after routing                      47.84% against the 46.5% bound                 r54
 DRC                                            0 markers from 590 rules of the main deck      r48
                                                and from the three split extra-rule
                                                decks; the flat extra deck and density

@@ -744,6 +744,15 @@ on the cross-slot loop paths, plus 0.06 ns for differences between the
 groups' own subtrees. scripts/clock_tree_report.tcl reports the spread with
 the skew.
 
+The IN registers launch the register file read decode, the longest path
+into the operand registers once the routed-block ECO has sized it. The tree
+balances their clock gates behind buffers of its own, and the IN registers
+of slots 0 to 2 then launched 0.17 ns after the operand registers capture.
+After routing, the topmost balancing buffer whose fan-out ends only on IN
+register gates is taken out (flow/skew_eco.tcl), which clocks those gates
+about 0.11 ns earlier. The IN registers' own inputs come from ports with
+3.2 ns of input delay and keep their setup slack (run r54).
+
 
 11. Timing Budgets
 ==================

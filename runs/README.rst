@@ -66,6 +66,9 @@ r48    fbecce5 / 863624d           sign-off        +0.0005   0.00       (0.026) 
 r49    fbecce5 / 863624d, trial    placement       -1.275    -408.30    --               not run   --     846,889
 r50    fbecce5 / ff064b1, trial    sign-off        -0.047    -0.16      pass             0         clean  942,746
 r51    fbecce5 / cdf06ef, trial    sign-off        -0.036    -0.06      pass             0         clean  940,745
+r52    fbecce5 / c800762, trial    sign-off        -0.042    -0.07      pass             0         clean  941,170
+r53    fbecce5 / 4c14cc5, trial    routed ECO      stopped   --         --               --        --     --
+r54    fbecce5 / ce62653           sign-off        +0.0079   0.00       (0.026)          0         clean  941,124
 =====  ==========================  ==============  ========  =========  ===============  ========  =====  ==========
 
 runs/signoff.csv holds the figures that sign-off's record check compares
@@ -106,4 +109,5 @@ against. It is written by ``signoff run signoff/vdp.toml --record``.
 - r43_r46_setup_closure.rst: the scan controls held for setup repair, why the failing nets extract heavy and how estimates correlate, setup repair at global route (r43, stopped), the read select ahead of the IN register (r44, not taken), the ECO's capacitance scan, r46, and r47 with the ECO's second round, the run of release 1.4
 - r45_loop_arrangement.rst: the loop's ALUs around a column of forwarding muxes and operand registers; worse at the tree stage, not taken
 - r48_r50_area.rst: where the cell area goes (half the placed repair buffers serve nets of eight sinks or fewer), placement without the placer's kept buffers (r49, not taken), area recovery in the routed-block ECO (r50: 47.90% routed, setup -0.047 ns, not taken), and the clean rebuild of release 1.4 (r48)
+- r52_r54_area.rst: the ECO keeps its best round (r52: -0.042 ns, 47.84% routed), repair buffers that slack leaves removable and the buffer step (r53, stopped), and the balancing buffer ahead of the IN register gates taken out on the routed block (r54)
 - releases.rst: releases 1.0 to 1.4 on r21, r24, r35, r41 and r47 (rebuilt clean as r48), how each was built, what changed and what stayed open

@@ -338,3 +338,58 @@ setup margin at the slow corner.
 ``make ci`` (``.ci/run``) in a clean checkout of 4366bd5 with an empty
 HOME passed 7 of 7 in 937 s, with the placement of r46 and r47
 (887,748 um2, -0.146 ns).
+
+6. Release 1.5, run r54
+=======================
+
+Release 1.5 is built in two runs on the RTL of release 1.4 (fbecce5). r52
+ran ``make THREADS=8 signoff`` in a clean clone of c800762, with nothing
+taken over. r54 ran ``make THREADS=8 signoff`` in a clone of ce62653 with
+r52's stage databases and stamps up to ``8_route.odb``; the inputs of
+those stages in ce62653 equal c800762's, so r54 differs from r52 in the
+skew stage and everything after it. The flow differs from release 1.4 in
+these steps (``runs/r48_r50_area.rst``, ``runs/r52_r54_area.rst``):
+
+- In the routed-block ECO's first round, on the extraction and before
+  incremental routing, data cells with 0.25 ns or more of setup slack go
+  one size down where their output and the next stage keep 0.10 ns, and
+  leaf clock buffers outside the operand groups go from buf_16 to buf_4 or
+  buf_8 where their flip-flops keep their setup and hold slack
+  (``flow/area_recovery.tcl``). On r52 this took 2,753 data cells
+  (13,365 um2) and 603 leaf buffers (18,391 um2).
+- The ECO sizes for a setup margin of 0.05 ns, runs up to four rounds and
+  keeps the round whose extraction reads the best setup slack.
+- A stage after routing (``flow/skew_eco.tcl``, ``make skew``) takes the
+  balancing buffer ahead of the IN register gates of slots 0 to 2 out of
+  the tree, so that the IN registers launch the register file read decode
+  0.107 ns earlier (specification, section 10.7).
+
+The table gives the verdicts on the two builds.
+
+==========================================================  ==========================================
+Sign-off run                                                Verdict
+==========================================================  ==========================================
+r52, ``make THREADS=8 signoff`` in a clean clone of         SIGNOFF FAIL, 27 passed, failed on slack
+c800762                                                     (-0.042 ns, 2 endpoints) and record
+r54, ``make THREADS=8 signoff``                             SIGNOFF FAIL, 28 passed, failed on record
+                                                            (cell area and power)
+r54, ``signoff run signoff/vdp.toml --record``              SIGNOFF PASS, 28 passed, record written
+                                                            to ``runs/signoff.csv`` from r54
+==========================================================  ==========================================
+
+r54 passes at sign-off setup by 0.007923 ns at the slow corner and hold by
+0.025889 ns at the fast one. Everything else that passed on r48 passes on
+r54: bench, coverage, mutants, equivalence, all 24 gate-level runs, the
+random-start bench (24 of 24), the scan shift of the final netlist (8 of
+8 chains), crossings, clock tree (skew 0.536 ns, insertion 2.513 ns,
+operand group spread 0.117 ns) and port skew, the register file path
+report (read +1.686 ns, forwarding +0.008 ns), routing, antennas, LVS,
+static IR drop (0.064%) and the kit's main DRC decks. No hold buffer sits
+on a read or forwarding path (728 in all).
+
+Left open are utilization (47.84% routed against the derived bound of
+46.5%, 45.77% placed against 43.5%), which ``signoff/pending`` keeps, and
+the kit's extra-rule DRC decks, which were not run on r54's GDS. The
+release has not been rebuilt from a clean checkout, and ``--release`` has
+not been run on it. Chip integration notes (``doc/integration.rst``) still give
+r48's figures.

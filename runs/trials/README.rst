@@ -97,3 +97,13 @@ The area work of r48 to r50 (``runs/r48_r50_area.rst``) left these:
 ff064b1, which is lost; ``r51_area_recovery.patch`` carries the file as
 written again, whose procedures differ in name and arguments, so those
 scripts do not run against it unchanged.
+
+The trials r52 to r54 (``runs/r52_r54_area.rst``) left these:
+
+- ``r52_unbuffer_whatif.tcl``: the repair buffers of a routed database
+  with the setup slack through them and at their driver, the merged
+  fanout and load, and the hold slack, counted by slack threshold; with
+  ``APPLY`` it removes those over the threshold without routing.
+- ``r53_buffer_step.patch``: a second pass of the ECO's data step and
+  the buffer step, which takes out repair buffers with wide slack inside
+  incremental routing, against the flow of c800762.
