@@ -375,6 +375,8 @@ r54, ``make THREADS=8 signoff``                             SIGNOFF FAIL, 28 pas
                                                             (cell area and power)
 r54, ``signoff run signoff/vdp.toml --record``              SIGNOFF PASS, 28 passed, record written
                                                             to ``runs/signoff.csv`` from r54
+r54, ``signoff run signoff/vdp.toml --release``             SIGNOFF PASS, 29 passed (record among
+                                                            them), none open
 ==========================================================  ==========================================
 
 r54 passes at sign-off setup by 0.007923 ns at the slow corner and hold by
@@ -390,6 +392,5 @@ on a read or forwarding path (728 in all).
 Left open are utilization (47.84% routed against the derived bound of
 46.5%, 45.77% placed against 43.5%), which ``signoff/pending`` keeps, and
 the kit's extra-rule DRC decks, which were not run on r54's GDS. The
-release has not been rebuilt from a clean checkout, and ``--release`` has
-not been run on it. Chip integration notes (``doc/integration.rst``) still give
+release has not been rebuilt from a clean checkout. Chip integration notes (``doc/integration.rst``) still give
 r48's figures.

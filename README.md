@@ -25,8 +25,10 @@ from r52, a clean build of c800762 whose stage inputs up to routing are
 the same, read SIGNOFF FAIL in its `signoff run` on the record check alone
 (cell area and power moved with the area recovered, 28 passed), and
 `signoff run signoff/vdp.toml --record` on its build read SIGNOFF PASS (28
-passed) and rewrote `runs/signoff.csv` from r54. Neither a rebuild from a
-clean checkout nor `--release` has been run for this release yet. The block is not signed off as a whole, because
+passed) and rewrote `runs/signoff.csv` from r54, and `signoff run
+signoff/vdp.toml --release` on the same build read SIGNOFF PASS (29
+passed, the record among them). A rebuild from a clean checkout has not
+yet been run for this release. The block is not signed off as a whole, because
 the project's utilization report exceeds the bounds derived in the
 specification, and `make signoff` ends with that failure. Against release
 1.4 the routed-block ECO sizes cells and leaf clock buffers down where the
@@ -86,7 +88,8 @@ known weaknesses in section 12 of [doc/integration.rst](doc/integration.rst).
 - The skew stage (`flow/skew_eco.tcl`) routes its changed clock net in a
   session of its own after the ECO; it ran clean on r54, and its detailed
   routing has no other run behind it
-- Release 1.5 has not yet been rebuilt from a clean checkout
+- Release 1.5 has not yet been rebuilt from a clean checkout, since r54
+  took r52's stages up to routing
 - The read select decoded ahead of the IN register passes the RTL bench,
   coverage, mutants and a review, but its placement read -3.1 ns on the
   forwarding loop (r44), and it stays a trial patch
