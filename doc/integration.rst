@@ -20,8 +20,9 @@ tree ahead of the IN register gates. Its pins, outline, supplies and
 constraints are release 1.4's. On r54 setup passes by 0.0079 ns and hold
 by 0.026 ns, and the clock tree reads 0.536 ns of skew and 2.513 ns of
 insertion at the slow corner. r54's views were written by its ``make
-signoff`` and have not been read back, so the read-back margins below are
-r48's.
+signoff`` and read back by ``make THREADS=8 readback`` in its build folder
+(``runs/readback.rst``, section 12), so the read-back margins below are
+r54's.
 
 Release 1.4 is
 run r47, the routing stage and all after it rebuilt with the flow of
@@ -34,8 +35,8 @@ scan, the SRAM inputs' own slew limit and a second round. On r48 setup
 passes by 0.0005 ns and hold by 0.026 ns, the clock tree reads 0.497 ns
 of skew and 2.513 ns of insertion at the slow corner, and the pins,
 outline and supplies are those of r41. r48's views were read back
-(section 10, ``runs/readback.rst`` section 11); the other figures below
-remain r41's unless they name another run.
+(``runs/readback.rst``, section 11). The other figures below remain r41's
+unless they name another run.
 
 Run r41 is the run of release 1.3, ``make THREADS=8 signoff`` in a clean clone of commit
 b67bea6, on the RTL of releases 1.1 and 1.2 (fbecce5). Every stage was
@@ -432,7 +433,7 @@ The shift-mode models carry the arcs that only the shift constraints time
 characterised at -55 C, against -40 C for the cells, so the fast models'
 arcs through the SRAMs are estimates, as their header says.
 
-The views of r41 were read back as the chip reads them, one instance of
+The views of r54 were read back as the chip reads them, one instance of
 ``vdp`` in a small top with the corner's boundary constraints, against the
 block's own timing of the same ports at that corner. The table gives the
 differences that the chip must allow for (model less block, in ns, a
@@ -441,25 +442,23 @@ positive figure meaning that the model reads better).
 ===================================================  ==========  ==========  ==========
 Ports, check                                         slow        typ         fast
 ===================================================  ==========  ==========  ==========
-Outputs, setup                                       +0.021      -0.035      -0.035
-Core inputs (bundle, DMA, ``clk_ctrl_en``), setup    +0.145      +0.108      +0.087
+Outputs, setup                                       +0.018      -0.035      -0.036
+Core inputs (bundle, DMA, ``clk_ctrl_en``), setup    +0.148      +0.108      +0.086
 Core inputs, hold                                    +0.224      +0.120      +0.064
-AXI4-Lite inputs, setup                              -0.121      -0.057      -0.025
-``scan_in``, hold                                    +0.300      +0.162      +0.096
-Resets in the shift mode, hold                       +0.291      +0.162      +0.098
+AXI4-Lite inputs, setup                              -0.122      -0.057      -0.025
+``scan_in``, hold                                    +0.302      +0.162      +0.097
+Resets in the shift mode, hold                       +0.291      +0.161      +0.098
 ===================================================  ==========  ==========  ==========
 
-The chip must therefore keep at least 0.300 ns of hold margin at the
-block's inputs at the slow corner, 0.162 ns at typical and 0.098 ns at
-fast, on top of the model (r41). The views of r48 read back the same way
-ask for 0.301 ns, 0.163 ns and 0.098 ns, on ``scan_in[1]`` at the slow
-and typical corners and on ``rst_ctrl_n`` in the shift mode at fast, and
-for 0.016 ns of setup margin on ``bundle_ready`` at the slow corner
-(``runs/readback.rst``, section 11); the chip should take r48's figures. These margins are 0.018 ns, 0.020 ns and
-0.015 ns smaller than those asked for with r35. At the slow corner the
-model also reads ``bundle_ready`` 0.021 ns better in setup than the block,
-so the chip must keep that much setup margin on that output. The causes
-are in ``runs/readback.rst``.
+The chip must therefore keep at least 0.302 ns of hold margin at the
+block's inputs at the slow corner and 0.162 ns at typical, both set by
+``scan_in[1]``, and 0.098 ns at fast, set by ``rst_ctrl_n`` in the shift
+mode, on top of the model (r54, ``runs/readback.rst`` section 12). At the
+slow corner the model also reads ``bundle_ready`` 0.018 ns better in setup
+than the block, so the chip must keep that much setup margin on that
+output. These margins are within 0.002 ns of those of r48 (0.301 ns,
+0.163 ns and 0.098 ns in hold, 0.016 ns in setup). The causes are in
+``runs/readback.rst``.
 
 
 11. Open Items
@@ -477,8 +476,8 @@ DRC                                            0 markers from 590 rules of the m
                                                and from the three split extra-rule
                                                decks; the flat extra deck and density
                                                not run
-Input checks of the models                     up to 0.301 ns optimistic in hold (slow)       r48 read-back
-Output checks of the models                    0.016 ns optimistic in setup on                r48 read-back
+Input checks of the models                     up to 0.302 ns optimistic in hold (slow)       r54 read-back
+Output checks of the models                    0.018 ns optimistic in setup on                r54 read-back
                                                ``bundle_ready`` (slow)
 Antenna data in the abstract                   none                                           r41
 =============================================  =============================================  =============

@@ -103,7 +103,7 @@ against. It is written by ``signoff run signoff/vdp.toml --record``.
 - r25_r33_closure_trials.rst: placement weight and density, the loop region at 40% and 30%, tree leaves, a second ECO round, power recovery and the ECO's parasitics for changed nets, each on r24's databases; what limits the loop
 - r34_r35_loop_region.rst: the loop region in the flow, the slew miss it brought into the memory channel and the ECO's slew buffers; setup -0.502 to -0.324 ns, the run of release 1.2
 - r36_region_register_file.rst: the register file entries added to the loop region; global placement did not converge and was stopped
-- readback.rst: the hand-off views read back against the block (r13, r18, r21 and r24)
+- readback.rst: the hand-off views read back against the block (r13 to r54)
 - drc_extra_r13.rst: the kit's extra DRC rules on r13's GDS
 - r37_r42_setup_closure.rst: release 1.2 rebuilt and its loop measured by slot; the operand clock gates on a chain of their own, taken (loop -0.324 to -0.078 ns); clones of the final forwarding gate, select copies and buffering in the ECO, not taken; the run of release 1.3
 - r43_r46_setup_closure.rst: the scan controls held for setup repair, why the failing nets extract heavy and how estimates correlate, setup repair at global route (r43, stopped), the read select ahead of the IN register (r44, not taken), the ECO's capacitance scan, r46, and r47 with the ECO's second round, the run of release 1.4

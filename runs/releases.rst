@@ -392,5 +392,8 @@ on a read or forwarding path (728 in all).
 Left open are utilization (47.84% routed against the derived bound of
 46.5%, 45.77% placed against 43.5%), which ``signoff/pending`` keeps, and
 the kit's extra-rule DRC decks, which were not run on r54's GDS. The
-release has not been rebuilt from a clean checkout. Chip integration notes (``doc/integration.rst``) still give
-r48's figures.
+release has not been rebuilt from a clean checkout. Its views were read
+back after the release with ``make THREADS=8 readback`` and ``make
+THREADS=8 check-views`` in r54's build folder (``runs/readback.rst``,
+section 12), and the chip integration notes (``doc/integration.rst``) give
+r54's read-back margins, within 0.003 ns of r48's.
