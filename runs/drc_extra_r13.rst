@@ -136,3 +136,20 @@ Back end, run with the extra rules      651 s         0
 Extra rules (sg13g2_maximal), flat,     stopped       --
 one thread                              after 44 min
 ======================================  ============  ========
+
+On r54's GDS (release 1.5, equal to r55's but for the header dates),
+``signoff run signoff/drc_extra.toml --only drc -j 2 --out <own folder>``
+in r54's build folder started at 02:55 UTC beside r55's sign-off and
+r56's routing. The split decks ran one after another and ended clean, with
+no item in their marker databases; the flat deck started at 03:02 UTC and
+had written no result when this record was made, after 3 hours 15 minutes:
+
+======================================  ============  ========
+Deck                                    Time          Markers
+======================================  ============  ========
+Wells, run with the extra rules         873 s         0
+Front end, run with the extra rules     844 s         0
+Back end, run with the extra rules      788 s         0
+Extra rules (sg13g2_maximal), flat,     not finished  --
+one thread                              after 3 h 15
+======================================  ============  ========

@@ -392,7 +392,10 @@ on a read or forwarding path (728 in all).
 Left open are utilization (47.84% routed against the derived bound of
 46.5%, 45.77% placed against 43.5%), which ``signoff/pending`` keeps, and
 the kit's extra-rule DRC decks, which were not run on r54's GDS. The
-release has not been rebuilt from a clean checkout. Its views were read
+release was then rebuilt from a clean checkout of 16ddf03 (r55): every
+database and the final netlist equal r54's, its ``signoff run`` and
+``--release`` read SIGNOFF PASS (29 passed), and only the utilization
+report failed among the project's scripts (``runs/r55_r56_area.rst``). Its views were read
 back after the release with ``make THREADS=8 readback`` and ``make
 THREADS=8 check-views`` in r54's build folder (``runs/readback.rst``,
 section 12), and the chip integration notes (``doc/integration.rst``) give

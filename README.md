@@ -27,8 +27,13 @@ the same, read SIGNOFF FAIL in its `signoff run` on the record check alone
 `signoff run signoff/vdp.toml --record` on its build read SIGNOFF PASS (28
 passed) and rewrote `runs/signoff.csv` from r54, and `signoff run
 signoff/vdp.toml --release` on the same build read SIGNOFF PASS (29
-passed, the record among them). A rebuild from a clean checkout has not
-yet been run for this release. The block is not signed off as a whole, because
+passed, the record among them). Run r55, `make THREADS=8 signoff` in a
+clean clone of 16ddf03 with nothing taken over, rebuilt r54's databases and
+netlist byte for byte (the GDS differs in its header dates alone), and
+its `signoff run` read SIGNOFF PASS (29 passed) with only the utilization
+report failing among the project's scripts; `signoff run signoff/vdp.toml --release` on r55's build then read SIGNOFF
+PASS (29 passed)
+([runs/r55_r56_area.rst](runs/r55_r56_area.rst)). The block is not signed off as a whole, because
 the project's utilization report exceeds the bounds derived in the
 specification, and `make signoff` ends with that failure. Against release
 1.4 the routed-block ECO sizes cells and leaf clock buffers down where the
@@ -64,7 +69,7 @@ project's scripts on their builds.
 | Power, sustained workload, typical | -- | 41.25 mW | 45.11 mW | -- |
 | LVS | clean | pass | pass | met |
 | DRC, main decks | clean | clean | clean | met |
-| DRC, extra rules | clean | not run on r54's GDS | split decks clean, flat deck stopped | open |
+| DRC, extra rules | clean | split decks clean, flat deck not finished | split decks clean, flat deck stopped | open |
 | Crossings | pass | pass | pass | met |
 
 The open items are listed below with their best figure, and
@@ -72,24 +77,23 @@ The open items are listed below with their best figure, and
 The releases are described in [runs/releases.rst](runs/releases.rst), and the
 known weaknesses in section 12 of [doc/integration.rst](doc/integration.rst).
 
-- Utilization, 45.77% placed and 47.84% routed (r54) against derived bounds
-  of 43.5% and 46.5%. The ECO's area steps took 31,184 um2 off the routed
-  block (49.04% on r48). Half the placed repair buffers (72,919 um2) serve
-  nets that need none for fanout; placement without them (r49) came
-  40,859 um2 smaller and 1.1 ns worse on setup. Taking out repair buffers
-  with 0.4 ns of slack inside the ECO would give about 10,200 um2 more and
-  a second pass of the data step 3,500 um2 (r53), not yet judged on an
-  extraction (`runs/trials/r53_buffer_step.patch`)
-- The kit's extra DRC rules, which sign-off does not run: not run on r54's
-  GDS; the three split decks were clean on r48's (811, 799 and 651 s), and
-  the flat deck has never finished
+- Utilization, 45.77% placed and 47.84% routed (r54, r55) against derived
+  bounds of 43.5% and 46.5%. The ECO's area steps took 31,184 um2 off the
+  routed block (49.04% on r48). Timing-driven placement keeps buffers on
+  nets with slack to spare, because its rebuffering keeps three quarters of
+  each net's slack. Trial r56 takes out, at placement, the repair buffers
+  whose slack covers the load their driver takes over (2,642 buffers,
+  21,212 um2): placed 45.0%, 47.16% routed after the ECO's first round, at -0.152 ns (r52: -0.177 ns);
+its later rounds and sign-off have not been run, and neither bound is met
+([runs/r55_r56_area.rst](runs/r55_r56_area.rst), `runs/trials/r56_place_buffer_step.patch`)
+- The kit's extra DRC rules, which sign-off does not run: the three split
+  decks were clean on r54's GDS (873, 844 and 788 s), and the flat deck has
+  never finished
 - Setup passes by 7.9 ps at the slow corner, on the operand registers'
   inputs from the units, so the block has little setup margin
 - The skew stage (`flow/skew_eco.tcl`) routes its changed clock net in a
   session of its own after the ECO; it ran clean on r54, and its detailed
   routing has no other run behind it
-- Release 1.5 has not yet been rebuilt from a clean checkout, since r54
-  took r52's stages up to routing
 - The read select decoded ahead of the IN register passes the RTL bench,
   coverage, mutants and a review, but its placement read -3.1 ns on the
   forwarding loop (r44), and it stays a trial patch
