@@ -70,7 +70,8 @@ r52    fbecce5 / c800762, trial    sign-off        -0.042    -0.07      pass    
 r53    fbecce5 / 4c14cc5, trial    routed ECO      stopped   --         --               --        --     --
 r54    fbecce5 / ce62653           sign-off        +0.0079   0.00       (0.026)          0         clean  941,124
 r55    fbecce5 / 16ddf03           sign-off        +0.0079   0.00       (0.026)          0         clean  941,124
-r56    fbecce5 / 9f11434, trial    routed ECO, 1   -0.152    -1.55      (-0.247)         --        --     923,697
+r56    fbecce5 / 9f11434, trial    routed ECO, 2   stopped   --         --               --        --     --
+       (round 1)                                   -0.152    -1.55      (-0.247)         --        --     923,697
 =====  ==========================  ==============  ========  =========  ===============  ========  =====  ==========
 
 runs/signoff.csv holds the figures that sign-off's record check compares
@@ -112,5 +113,5 @@ against. It is written by ``signoff run signoff/vdp.toml --record``.
 - r45_loop_arrangement.rst: the loop's ALUs around a column of forwarding muxes and operand registers; worse at the tree stage, not taken
 - r48_r50_area.rst: where the cell area goes (half the placed repair buffers serve nets of eight sinks or fewer), placement without the placer's kept buffers (r49, not taken), area recovery in the routed-block ECO (r50: 47.90% routed, setup -0.047 ns, not taken), and the clean rebuild of release 1.4 (r48)
 - r52_r54_area.rst: the ECO keeps its best round (r52: -0.042 ns, 47.84% routed), repair buffers that slack leaves removable and the buffer step (r53, stopped), and the balancing buffer ahead of the IN register gates taken out on the routed block (r54)
-- r55_r56_area.rst: release 1.5 rebuilt from a clean checkout (r55, equal to r54), and repair buffers with the slack their removal needs taken out at placement (r56: 45.0% placed, 47.16% routed after the first ECO round, later rounds not run)
+- r55_r56_area.rst: release 1.5 rebuilt from a clean checkout (r55, equal to r54), and repair buffers with the slack their removal needs taken out at placement (r56: 45.0% placed, 47.16% routed after the first ECO round, the second stopped with DRT-0352)
 - releases.rst: releases 1.0 to 1.4 on r21, r24, r35, r41 and r47 (rebuilt clean as r48), how each was built, what changed and what stayed open

@@ -149,9 +149,16 @@ but stopped in its detailed routing:
 
     [ERROR DRT-0206] checkConnectivity error.
 
-At the time of this record r56's rerun was in its second ECO round. Its
-rounds after the first, the skew stage, the final database and sign-off
-had not been run, so the placement step is not yet judged at sign-off.
+The rerun's second ECO round then stopped in its incremental detailed
+routing::
+
+    [ERROR DRT-0352] Input route guides are congested.
+
+The round's guides were not read, and no round after the first, no skew
+stage, final database or sign-off was run, so the placement step is not
+yet judged at sign-off. A next run must find where round 2's guides
+congest (round 1 changed the same order of cells as r52's, whose round 2
+routed) before the step can be judged.
 The placed block (45.0%) stays over its bound of 43.5%, and the routed
 block after round 1 over 46.5%, so the step alone does not close
 utilization.

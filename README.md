@@ -84,7 +84,8 @@ known weaknesses in section 12 of [doc/integration.rst](doc/integration.rst).
   each net's slack. Trial r56 takes out, at placement, the repair buffers
   whose slack covers the load their driver takes over (2,642 buffers,
   21,212 um2): placed 45.0%, 47.16% routed after the ECO's first round, at -0.152 ns (r52: -0.177 ns);
-its later rounds and sign-off have not been run, and neither bound is met
+its second ECO round stopped in detailed routing (DRT-0352, congested guides),
+sign-off was not run, and neither bound is met
 ([runs/r55_r56_area.rst](runs/r55_r56_area.rst), `runs/trials/r56_place_buffer_step.patch`)
 - The kit's extra DRC rules, which sign-off does not run: the three split
   decks were clean on r54's GDS (873, 844 and 788 s), and the flat deck has
