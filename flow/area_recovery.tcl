@@ -1,8 +1,9 @@
 # =============================================================================
-# area_recovery.tcl : Area recovery on the routed block, judged on extraction
+# area_recovery.tcl : Area recovery at placement and on the routed block
 # =============================================================================
 #
-# Sourced by flow/route_eco.tcl. Its two steps run in the ECO's first round,
+# Sourced by flow/route_eco.tcl and, for the buffer step alone, by
+# flow/place.tcl. The data and clock steps run in the ECO's first round,
 # on the extracted and scaled parasitics that the round starts from, before
 # incremental global routing begins and before the round's setup sizing.
 # After global_route -start_incremental the session times a net whose
@@ -373,4 +374,154 @@ proc area_recover_clock {list_file} {
                   $kept [llength $leaves] $area_leaf_buffer $saved $operand_leaves]
     puts $line
     return [list $line $saved]
+}
+
+# -----------------------------------------------------------------------------
+# Buffer step
+# -----------------------------------------------------------------------------
+
+# Repair buffers with slack to spare on both sides are taken out, and their
+# loads move to the buffer's driver. The driver then drives the buffer's
+# load as well, so the slack it needs grows with that load: 0.15 ns plus
+# 1.5 times the slow corner's delay per picofarad of its drive times the
+# load taken over. A drive-1 output (a21oi_1, nor2_1) loses up to 9.1 ns/pF
+# at the slow corner, half that per doubling of the drive, and the slower
+# edge costs the next stage about half as much again. The buffer's own path
+# needs the same, since it loses the buffer but shares the slower driver.
+# Hold slack at the buffer's output stays 0.10 ns or more, the merged net
+# has at most eight loads and half the driver's capacitance limit, each net
+# loses at most one buffer on either side, and no net into an SRAM or from
+# a port is touched.
+#
+# Placement removes the chosen buffers at once (flow/place.tcl). The ECO
+# chooses on the extraction and removes them once incremental routing has
+# begun, so that the merged nets are routed again.
+set area_unbuffer_margin   0.15
+set area_unbuffer_slope    9.1
+set area_unbuffer_factor   1.5
+set area_unbuffer_hold     0.10
+set area_unbuffer_fraction 0.50
+
+# Capacitance limit of a net's driver at the slow corner
+proc area_capacitance_limit {name} {
+    set report [sta::redirect_string_begin]
+    report_check_types -max_capacitance -net $name -verbose
+    set report [sta::redirect_string_end]
+    if {![regexp {max capacitance\s+([0-9.]+)} $report -> limit]} {
+        error "area_recovery: no capacitance limit in the check of net $name:\n$report"
+    }
+    return $limit
+}
+
+proc area_drive {master} {
+    if {![regexp {_([0-9]+)$} $master -> drive] || $drive < 1} {
+        return 1
+    }
+    return $drive
+}
+
+proc area_choose_buffers {list_file} {
+    global area_unbuffer_margin area_unbuffer_slope area_unbuffer_factor area_unbuffer_hold area_unbuffer_fraction
+    set block [ord::get_db_block]
+    set scene [sta::find_scene slow]
+    set clock_cells [area_clock_cells clk]
+
+    # Setup with the controls held, hold with them free
+    set candidates {}
+    set read 0
+    hold_scan_controls
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^(place|wire|rebuffer|split|fanout|load_slew|max_cap|max_length)[0-9]} $name]} continue
+        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [dict exists $clock_cells $name]} continue
+        incr read
+        set in  [[$inst findITerm A] getNet]
+        set out [[$inst findITerm X] getNet]
+        if {$in eq "NULL" || $out eq "NULL" || [llength [$in getBTerms]] || [llength [$out getBTerms]]} continue
+        set driver [$in getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set driver_master [[[$driver getInst] getMaster] getName]
+        if {[string match RM_IHPSG13* $driver_master]} continue
+        set loads {}
+        set sram 0
+        foreach net [list $in $out] {
+            set count 0
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} continue
+                incr count
+                if {[string match RM_IHPSG13* [[[$term getInst] getMaster] getName]]} {
+                    set sram 1
+                }
+            }
+            lappend loads $count
+        }
+        if {$sram} continue
+        set cap_in  [expr {[[get_nets [$in getName]] capacitance $scene max] * 1e12}]
+        set cap_out [expr {[[get_nets [$out getName]] capacitance $scene max] * 1e12}]
+        set need [expr {$area_unbuffer_margin + $area_unbuffer_factor * $area_unbuffer_slope \
+                            / [area_drive $driver_master] * $cap_out}]
+        set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        set through [area_slack [get_pins $name/X] slack_max]
+        set at_driver [area_slack $driver_pin slack_max]
+        if {$through eq "" || $at_driver eq ""} continue
+        set slack [expr {min($through, $at_driver)}]
+        if {$slack < $need} continue
+        lappend candidates [list $name [$in getName] [$out getName] $loads $cap_in $cap_out $slack $need]
+    }
+    free_scan_controls
+
+    set chosen {}
+    set saved 0.0
+    set taken [dict create]
+    set list [open $list_file w]
+    puts $list "# buffer step: buffer, driver net, merged loads, merged load (pF), slack, slack needed (ns)"
+    foreach entry [lsort -real -decreasing -index 6 $candidates] {
+        lassign $entry name in out loads cap_in cap_out slack need
+        if {[dict exists $taken $in] || [dict exists $taken $out]} continue
+        lassign $loads loads_in loads_out
+        set merged_loads [expr {$loads_in - 1 + $loads_out}]
+        set merged_load [expr {$cap_in + $cap_out}]
+        if {$merged_loads > 8} continue
+        if {$merged_load > $area_unbuffer_fraction * [area_capacitance_limit $in]} continue
+        set hold [area_slack [get_pins $name/X] slack_min]
+        if {$hold eq "" || $hold < $area_unbuffer_hold} continue
+        dict set taken $in 1
+        dict set taken $out 1
+        lappend chosen $name
+        set saved [expr {$saved + [area_master_area [get_property [get_cells $name] ref_name]]}]
+        puts $list [format "%s %s %d %.4f %.3f %.3f" $name $in $merged_loads $merged_load $slack $need]
+    }
+    close $list
+    set line [format "area buffer step: %d of %d repair buffers chosen for removal (%d with the slack they need), %.0f um2" \
+                  [llength $chosen] $read [llength $candidates] $saved]
+    puts $line
+    return [list $line $saved $chosen]
+}
+
+# remove_buffers looks its arguments up by name and strips every buffer of
+# the block when the lookup comes back empty, so names are passed and the
+# count of buffers is checked after the removal.
+proc area_remove_buffers {names} {
+    if {![llength $names]} {
+        return
+    }
+    if {[llength [get_cells $names]] != [llength $names]} {
+        error "area_recovery: [llength $names] buffers chosen, [llength [get_cells $names]] found"
+    }
+    set before [area_buffer_count]
+    remove_buffers {*}$names
+    set removed [expr {$before - [area_buffer_count]}]
+    if {$removed != [llength $names]} {
+        error "area_recovery: [llength $names] buffers chosen, $removed removed"
+    }
+}
+
+proc area_buffer_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
 }

@@ -425,9 +425,16 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     # -------------------------------------------------------------------------
 
     detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    # repair_antennas sets the global router's congestion allowance again,
+    # off unless asked, and reroutes the nets it changes. After an
+    # incremental route that ended with congestion (allowed above), the
+    # guides it saves are then marked congested, and detailed routing
+    # refuses them: r56's second round stopped with DRT-0352 ("Input route
+    # guides are congested") in its first antenna pass. The allowance is
+    # the same as for the incremental route above.
     for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
         remove_fillers
-        repair_antennas -iterations 1 -ratio_margin 10
+        repair_antennas -iterations 1 -ratio_margin 10 -allow_congestion
         filler_placement {sg13g2_fill_1 sg13g2_fill_2}
         global_connect
         detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
