@@ -84,9 +84,14 @@ known weaknesses in section 12 of [doc/integration.rst](doc/integration.rst).
   each net's slack. Trial r56 takes out, at placement, the repair buffers
   whose slack covers the load their driver takes over (2,642 buffers,
   21,212 um2): placed 45.0%, 47.16% routed after the ECO's first round, at -0.152 ns (r52: -0.177 ns);
-its second ECO round stopped in detailed routing (DRT-0352, congested guides),
-sign-off was not run, and neither bound is met
-([runs/r55_r56_area.rst](runs/r55_r56_area.rst), `runs/trials/r56_place_buffer_step.patch`)
+  its second ECO round stopped in detailed routing (DRT-0352, congested
+  guides), sign-off was not run, and neither bound is met
+  ([runs/r55_r56_area.rst](runs/r55_r56_area.rst)). The flow on main
+  (f196677) takes r56's placement step in, and its ECO antenna passes
+  allow congestion as its incremental route does, the cause of r56's
+  DRT-0352. Release 1.5 was built by the flow of ce62653, without them;
+  run r57, `make THREADS=8 signoff` of f196677 from a clean checkout, has
+  no result yet
 - The kit's extra DRC rules, which sign-off does not run: the three split
   decks were clean on r54's GDS (873, 844 and 788 s), and the flat deck has
   never finished
