@@ -87,7 +87,7 @@ $(STAMPS)/4_pdn.odb.hash: private reads := flow/pdn.tcl $(SETUP)
 
 $(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_pdn.odb $(STAMPS)/5_place.odb.hash
 	$(call stage,place)
-$(STAMPS)/5_place.odb.hash: private reads := flow/place.tcl flow/cluster.tcl flow/scan_stitch.tcl flow/tie_cells.tcl flow/area_recovery.tcl $(SETUP)
+$(STAMPS)/5_place.odb.hash: private reads := flow/place.tcl flow/cluster.tcl flow/scan_stitch.tcl flow/tie_cells.tcl $(SETUP)
 
 $(FLOW_BUILD)/6_tree.odb: $(FLOW_BUILD)/5_place.odb $(STAMPS)/6_tree.odb.hash
 	$(call stage,cts)

@@ -73,17 +73,6 @@ buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-
-# Timing-driven placement's rebuffering keeps three quarters of each net's
-# slack, so it leaves buffers on nets with slack to spare: on r47 half the
-# repair buffer area served nets of eight loads or fewer. Those whose slack
-# covers the load their driver takes over are taken out here, before setup
-# repair, and electrical repair runs again on the merged nets.
-source flow/area_recovery.tcl
-lassign [area_choose_buffers $build/reports/place_area_buffers.txt] line saved chosen
-area_remove_buffers $chosen
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
 hold_scan_controls
 
 # Setup is repaired here already, so that the placed database shows what the

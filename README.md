@@ -85,21 +85,24 @@ known weaknesses in section 12 of [doc/integration.rst](doc/integration.rst).
   whose slack covers the load their driver takes over (2,642 buffers,
   21,212 um2): placed 45.0%, 47.16% routed after the ECO's first round, at -0.152 ns (r52: -0.177 ns);
   its second ECO round stopped in detailed routing (DRT-0352, congested
-  guides), sign-off was not run, and neither bound is met
-  ([runs/r55_r56_area.rst](runs/r55_r56_area.rst)). The flow on main
-  (f196677) takes r56's placement step in, and its ECO antenna passes
-  allow congestion as its incremental route does, the cause of r56's
-  DRT-0352. Release 1.5 was built by the flow of ce62653, without them;
-  run r57, `make THREADS=8 signoff` of f196677 from a clean checkout, has
-  no result yet
+  guides), because the ECO's antenna passes cleared the router's
+  congestion allowance; they now keep it. Run r57, `make THREADS=8
+  signoff` of f196677 (the step and that fix) from a clean checkout,
+  routed at 47.19% (44.99% placed) but read SIGNOFF FAIL on one setup
+  endpoint (-2.5 ps, forwarding loop) and one hold endpoint (-3.1 ps, an
+  SRAM data input), so the step is not kept and main's flow is release
+  1.5's with the antenna fix, which no run of that flow has rebuilt. With no timing buffers kept at all (r49) the
+  placement reads 44.2%, so the placed bound is out of reach of buffer
+  removal on this netlist
+  ([runs/r57_place_buffer_step.rst](runs/r57_place_buffer_step.rst))
 - The kit's extra DRC rules, which sign-off does not run: the three split
   decks were clean on r54's GDS (873, 844 and 788 s), and the flat deck has
   never finished
 - Setup passes by 7.9 ps at the slow corner, on the operand registers'
   inputs from the units, so the block has little setup margin
 - The skew stage (`flow/skew_eco.tcl`) routes its changed clock net in a
-  session of its own after the ECO; it ran clean on r54, and its detailed
-  routing has no other run behind it
+  session of its own after the ECO; it ran clean on r54, on r55 (the same
+  databases) and on r57, whose routing check passed
 - The read select decoded ahead of the IN register passes the RTL bench,
   coverage, mutants and a review, but its placement read -3.1 ns on the
   forwarding loop (r44), and it stays a trial patch
