@@ -132,9 +132,8 @@ from the log that no rebuild has tested.
 Neither utilization bound is met by either flow.
 
 Both misses are single endpoints of a few picoseconds on the routed
-block. A scripted ECO stage on r57's routed database (a delay cell on
-``A_DIN[20]`` of SRAM 1, whose setup slack is 0.456 ns, and a sizing on
-the loop path) was not written or run in this session.
+block. A scripted ECO on r57's routed database closed the hold miss but made
+the setup miss worse (section 5).
 
 4. The placed bound
 ===================
@@ -153,3 +152,28 @@ bound is therefore out of reach of buffer removal on the present netlist;
 what remains is the netlist's own size (734,917 um2 of synthesized cells
 against the specification's estimate of 600,000 um2 for all standard
 cells with scan, tree, repair and hold).
+
+5. Trial: the two misses on r57's routed block
+==============================================
+
+``runs/trials/r57_final_eco.tcl`` ran in a copy of r57's folder and build,
+on its ``8_skew`` database: it extracted the block, scaled the SPEF per
+corner as the ECO does, inserted a dlygate4sd1_1 ahead of SRAM 1's
+``A_DIN[20]``, ran ``repair_timing -setup -setup_margin 0.03 -sequence
+"sizeup,swap"``, legalized the new cell and routed the changed nets
+incrementally (detailed routing ended with 0 violations, no antenna
+violation). ``make THREADS=8 signoff`` in that copy then rebuilt
+``9_final``, the GDS and the views, and its sign-off run read::
+
+    FAIL  slack        41 of 42 items passed, 219 s
+        fail setup/func/slow_1p08V_125C: -0.038057 ns (at least 0), u_core.u_operand.g_register[3].u_register.q[25]$_DFF_PN0_/Q to u_core.u_operand.g_register[2].u_register.q[40]$_DFF_PN0_/D; 2 of 9886 endpoints miss, by 0.05425 ns in all
+
+The delay cell closed the hold miss (hold passed). The setup repair resized
+nothing and swapped the inputs of eight cells, which its own table read as
+a gain from -0.002 to +0.026 ns; but after the delay cell's insertion the
+tool warned ``[WARNING EST-0027] no estimated parasitics. Using wire load
+models.``, so the swapped nets were judged without their extracted
+wires, and at sign-off the same loop path read 0.036 ns worse. The make
+run was stopped after the verdict, before the project's scripts. The
+trial is not taken; a setup fix on a routed block needs its changes judged
+on a fresh extraction, as the ECO's rounds do.
