@@ -153,3 +153,21 @@ Back end, run with the extra rules      788 s         0
 Extra rules (sg13g2_maximal), flat,     not finished  --
 one thread                              after 3 h 15
 ======================================  ============  ========
+
+On r55's GDS (release 1.5 rebuilt, equal to r54's but for the header
+dates), ``signoff run signoff/drc_extra.toml --only drc -j 2 --out <own
+folder>`` in r55's build folder started at 07:19 UTC beside r57's
+``make signoff``. The split decks again ended clean, one after another
+(times from their files); the flat deck started at 07:27 UTC and had
+written no result at 13:26 UTC, after 5 hours 59 minutes, and runs until
+the machine's session ends:
+
+======================================  ============  ========
+Deck                                    Time          Markers
+======================================  ============  ========
+Wells, run with the extra rules         889 s         0
+Front end, run with the extra rules     866 s         0
+Back end, run with the extra rules      847 s         0
+Extra rules (sg13g2_maximal), flat,     not finished  --
+one thread                              after 5 h 59
+======================================  ============  ========
