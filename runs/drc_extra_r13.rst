@@ -159,15 +159,15 @@ dates), ``signoff run signoff/drc_extra.toml --only drc -j 2 --out <own
 folder>`` in r55's build folder started at 07:19 UTC beside r57's
 ``make signoff``. The split decks again ended clean, one after another
 (times from their files); the flat deck started at 07:27 UTC and had
-written no result at 13:26 UTC, after 5 hours 59 minutes, and runs until
+written no result at 13:25 UTC, after 5 hours 58 minutes, and runs until
 the machine's session ends:
 
 ======================================  ============  ========
 Deck                                    Time          Markers
 ======================================  ============  ========
 Wells, run with the extra rules         889 s         0
-Front end, run with the extra rules     866 s         0
-Back end, run with the extra rules      847 s         0
+Front end, run with the extra rules     861 s         0
+Back end, run with the extra rules      843 s         0
 Extra rules (sg13g2_maximal), flat,     not finished  --
-one thread                              after 5 h 59
+one thread                              after 5 h 58
 ======================================  ============  ========

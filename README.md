@@ -97,7 +97,7 @@ known weaknesses in section 12 of [doc/integration.rst](doc/integration.rst).
   ([runs/r57_place_buffer_step.rst](runs/r57_place_buffer_step.rst))
 - The kit's extra DRC rules, which sign-off does not run: the three split
   decks were clean on r54's GDS (873, 844 and 788 s) and again on r55's,
-  and the flat deck has never finished (no result after 5 h 59 on r55's
+  and the flat deck has never finished (no result after 5 h 58 on r55's
   GDS)
 - Setup passes by 7.9 ps at the slow corner, on the operand registers'
   inputs from the units, so the block has little setup margin
