@@ -99,7 +99,11 @@ set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
 
 # Both resets are asynchronous at the pins and are released through
 # synchronizers. One core period bounds the wire to the first stages, and hold
-# is not checked because the assertion has no clock relation.
+# is not checked because the assertion has no clock relation. The same bound
+# covers the path from rst_core_n to each SRAM's A_MEN, which the fall of the
+# pin takes low. The macro therefore sees no access from the second edge
+# after the fall, while the request registers, which have no asynchronous
+# clear, are cleared at the edges.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n rst_ctrl_n}]
 # Asynchronous reset pins have no hold relation to any clock.
 set_false_path -hold -from [get_ports {rst_core_n rst_ctrl_n}]

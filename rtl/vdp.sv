@@ -176,6 +176,7 @@ module vdp
   vdp_scratchpad u_scratchpad (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .rst_pin_n        (rst_core_n),
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
     .bank_map         (bank_map),

@@ -282,21 +282,32 @@ module vdp_core
       e1_write      <= '0;
       e1_compare    <= '0;
       e1_unit       <= '0;
-      e1_memory     <= '0;
     end else if (advance) begin
       e1_valid      <= in_valid;
       e1_slot_valid <= in_slot_valid;
       e1_write      <= rd_write;
       e1_compare    <= rd_compare;
       e1_unit       <= rd_unit;
-      e1_memory     <= rd_memory[3:2];
+    end
+  end
+
+  // The memory requests clear at the first clock edge of a core reset, so
+  // that the SRAM pins change only at clock edges.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e1_memory <= '0;
+    end else if (advance) begin
+      e1_memory <= rd_memory[3:2];
     end
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_e1
+    // The shift slots carry the SRAM offset and write enable, so their
+    // register has no reset.
     if (s >= 2) begin : g_shift_slot
       vdp_stage_register #(
-        .WIDTH (SHIFT_CONTROL_BITS + REG_BITS + IMM_BITS + 4 + ALU_CONTROL_BITS)
+        .WIDTH (SHIFT_CONTROL_BITS + REG_BITS + IMM_BITS + 4 + ALU_CONTROL_BITS),
+        .RESET (1'b0)
       ) u_register (
         .clk         (clk),
         .rst_n       (rst_n),

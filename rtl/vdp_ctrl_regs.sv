@@ -142,7 +142,6 @@ module vdp_ctrl_regs
       dbg_wdata    <= 32'd0;
       debug_return <= 1'b0;
       halt_req     <= 1'b0;
-      bank_map     <= 1'b0;
     end else begin
       dbg_valid    <= 1'b0;
       debug_return <= debug_read;
@@ -170,9 +169,6 @@ module vdp_ctrl_regs
           if (select_control) begin
             halt_req <= req_wdata[0];
           end
-          if (select_bank_map) begin
-            bank_map <= req_wdata[0];
-          end
         end
       end else if (debug_return) begin
         rsp_valid <= 1'b1;
@@ -182,6 +178,16 @@ module vdp_ctrl_regs
   end
 
   assign debug_read = dbg_valid & ~dbg_write;
+
+  // BANK_MAP selects the pins of SRAMs 4 and 5, so it clears at the first
+  // clock edge of a core reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_map <= 1'b0;
+    end else if (start && req_write && !access_error && req_strobe[0] && select_bank_map) begin
+      bank_map <= req_wdata[0];
+    end
+  end
 
   // Byte address bits 1:0 are ignored
   /* verilator lint_off UNUSEDSIGNAL */

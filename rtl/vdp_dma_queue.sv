@@ -55,7 +55,9 @@ module vdp_dma_queue (
   logic [1:0]             write_pointer;
   logic [1:0]             read_pointer;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The head drives the SRAM pins, so the queue state and the part flag clear
+  // at the first clock edge of a core reset.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid   <= '0;
       write_pointer <= 2'd0;
@@ -147,7 +149,7 @@ module vdp_dma_queue (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_part <= 1'b0;
     end else if (grant && head_buffer) begin

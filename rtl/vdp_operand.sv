@@ -147,10 +147,13 @@ module vdp_operand
 
   // The multiply, SAD, shift and memory units read a second copy, so that
   // the ALU's copy drives the ALU alone and stays beside the forwarding muxes.
+  // In slots 2 and 3 it is the SRAM address base and write data, so it has no
+  // reset.
   for (genvar s = 0; s < 4; s++) begin : g_unit_register
     vdp_stage_register #(
       .WIDTH     (64),
-      .DUPLICATE (1'b1)
+      .DUPLICATE (1'b1),
+      .RESET     (s < 2)
     ) u_register (
       .clk         (clk),
       .rst_n       (rst_n),

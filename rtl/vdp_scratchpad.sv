@@ -5,6 +5,7 @@
 module vdp_scratchpad (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_pin_n,
   input  logic             scan_en,
   input  logic             scan_mode,
   input  logic             bank_map,
@@ -126,8 +127,9 @@ module vdp_scratchpad (
   // The flag is set only when E1 advances, so a freeze never lasts two cycles.
   // The core gets its own copy, which keeps its advance tree off the SRAM
   // paths. The local copy is stored inverted so that synthesis cannot merge
-  // the two flip-flops.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the two flip-flops. Both clear at the first clock edge of a core reset,
+  // like every register that reaches the SRAM pins.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       advance  <= 1'b1;
       freeze_q <= 1'b0;
@@ -160,11 +162,17 @@ module vdp_scratchpad (
     if (!rst_n) begin
       e2_load2    <= 1'b0;
       e2_conflict <= 1'b0;
-      e2_set3     <= '0;
     end else if (advance) begin
       e2_load2    <= e1_request[0] & ~e1_mem_write[0];
       e2_conflict <= conflict;
-      e2_set3     <= e1_request[1] ? e1_set[1] : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e2_set3 <= '0;
+    end else if (advance) begin
+      e2_set3 <= e1_request[1] ? e1_set[1] : '0;
     end
   end
 
@@ -318,6 +326,7 @@ module vdp_scratchpad (
   for (genvar i = 0; i < NUM_SRAMS; i++) begin : g_sram
     vdp_sram u_sram (
       .clk        (clk),
+      .rst_pin_n  (rst_pin_n),
       .scan_mode  (scan_mode),
       .request    (sram_request[i]),
       .write      (sram_write[i]),

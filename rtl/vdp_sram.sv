@@ -4,6 +4,7 @@
 
 module vdp_sram (
   input  logic        clk,
+  input  logic        rst_pin_n,
   input  logic        scan_mode,
   input  logic        request,
   input  logic        write,
@@ -14,10 +15,13 @@ module vdp_sram (
   output logic [31:0] read_data
 );
 
-  // Memory enable held low through scan shift
+  // Memory enable held low through scan shift and from the fall of the core
+  // reset pin. The pin takes the enable low at once, so the edge after the
+  // fall sees the whole access or none, and the later edges none while the
+  // request registers clear. Every other pin moves only at clock edges.
   logic enable;
 
-  assign enable = request & ~scan_mode;
+  assign enable = request & ~scan_mode & rst_pin_n;
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),

@@ -4,7 +4,8 @@
 
 module vdp_stage_register #(
   parameter int WIDTH     = 1,
-  parameter bit DUPLICATE = 1'b0
+  parameter bit DUPLICATE = 1'b0,
+  parameter bit RESET     = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -23,9 +24,16 @@ module vdp_stage_register #(
     .gated_clk   (gated_clk)
   );
 
-  // A duplicate carries the same state as another register group, and keep
-  // stops synthesis from merging the two.
-  if (DUPLICATE) begin : g_duplicate
+  // A group without reset holds SRAM addresses or write data. The core reset
+  // must not move those pins between clock edges, and their request is
+  // cleared elsewhere. A duplicate carries the same state as another register
+  // group, and keep stops synthesis from merging the two.
+  if (DUPLICATE && !RESET) begin : g_duplicate_hold
+    (* keep *)
+    always_ff @(posedge gated_clk) begin
+      q <= d;
+    end
+  end else if (DUPLICATE) begin : g_duplicate
     (* keep *)
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -33,6 +41,10 @@ module vdp_stage_register #(
       end else begin
         q <= d;
       end
+    end
+  end else if (!RESET) begin : g_hold
+    always_ff @(posedge gated_clk) begin
+      q <= d;
     end
   end else begin : g_single
     always_ff @(posedge gated_clk or negedge rst_n) begin
