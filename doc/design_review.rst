@@ -181,9 +181,9 @@ runs are those of the top-level testbench.
        then holds ``flags_valid`` high for a second cycle, so decode sees two
        results for one compare.
      - Serious
-     - ``flags_valid`` is cleared in every freeze cycle while the flag
-       values hold, so it pulses once for each compare bundle, in program
-       order.
+     - ``flags_valid`` is high for one cycle only, also when that cycle is
+       a freeze cycle, while the flag values hold, so it pulses once for
+       each compare bundle, in program order.
      - memory, random
 
 

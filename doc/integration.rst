@@ -115,14 +115,14 @@ database and give the groups, the supply pins and every signal pin.
 
 The block takes the core clock on ``clk`` at 140 MHz (7.14 ns). The
 control clock is made inside the block. The SoC clock controller drives
-``clk_ctrl_en`` high in every other core cycle, and the block's clock gate
-(``sg13g2_slgcp_1``) passes the ``clk`` edge that ends each such cycle. The
-resulting ``clk_ctrl`` runs at 70 MHz (14.28 ns) with the high phase of
-``clk``. The AXI4-Lite master must run on a 70 MHz clock whose rising
-edges are exactly those edges, so it must come from the same controller
-with the same phase. ``clk_ctrl_en`` must keep toggling during a control
-reset. In scan mode the gate passes every edge and ``clk_ctrl_en`` is
-ignored.
+``clk_ctrl_en`` high in every other core cycle, without pause, and the
+block's clock gate (``sg13g2_slgcp_1``) passes the ``clk`` edge that ends
+each such cycle. The resulting ``clk_ctrl`` runs at 70 MHz (14.28 ns) with
+the high phase of ``clk``. The AXI4-Lite master must run on a 70 MHz clock
+whose rising edges are exactly those edges, so it must come from the same
+controller with the same phase. ``clk_ctrl_en`` must keep toggling during a
+control reset. In scan mode the gate passes every edge and ``clk_ctrl_en``
+is ignored.
 
 4.2 Port budgets
 ----------------
@@ -149,8 +149,9 @@ Ports                                              Clock       func (ns)       s
 
 The shift mode runs ``clk`` at 25 MHz (40 ns), and every port has a quarter
 of the period. In the functional mode the resets are asynchronous. Their
-path to the synchronizers is bounded by one core period (7.14 ns) without
-clock latency, with no hold check. In the shift mode the tester holds them in step with the test
+paths to the synchronizers, and that of ``rst_core_n`` to every SRAM's
+``A_MEN``, are bounded by one core period (7.14 ns) without clock latency,
+with no hold check. In the shift mode the tester holds them in step with the test
 clock, and they are timed as synchronous inputs.
 
 4.3 Insertion delay
@@ -215,16 +216,16 @@ reset does alone.
 =============  ==========================================  ==========================================
 Item           ``rst_core_n``                              ``rst_ctrl_n``
 =============  ==========================================  ==========================================
-Takes effect   at once when it falls, without a clock      at the third rising edge of ``clk_ctrl``
-                                                           after it falls (fourth when close to an
-                                                           edge)
+Takes effect   at once when it falls, except the SRAM      at the third rising edge of ``clk_ctrl``
+               request registers, which clear at the       after it falls (fourth when close to an
+               first rising edge of ``clk``                edge)
 Clears         pipeline, skid buffer, register file,       every AXI4-Lite slave flip-flop,
                accumulators, flags, CONTROL, BANK_MAP,     synchronously
                STALL_COUNT, both DMA queues
 Keeps          SRAM contents, the control domain, which    every core register, the core, the DMA,
                answers every access with SLVERR            the bundle and flags ports
-Clocks         ``clk`` for the release                     ``clk`` and ``clk_ctrl_en`` running while
-                                                           low, for at least four control cycles
+Clocks         ``clk`` running while low, for at least     ``clk`` and ``clk_ctrl_en`` running while
+               two core cycles, and for the release        low, for at least four control cycles
 Release        second rising edge of ``clk`` after it      third rising edge of ``clk_ctrl`` after it
                rises (third when close to an edge)         rises (fourth when close to an edge)
 First access   a bundle or DMA beat offered in the first   the first request presented after the

@@ -28,7 +28,7 @@ Port                    Dir  Width  Clock     Budget ns  Description
 ======================  ===  =====  ========  =========  ========================================
 ``clk``                 in   1      ..        ..         core clock, 140 MHz
 ``clk_ctrl_en``         in   1      clk       3.2 in     control clock phase, high in every other
-                                                         core cycle
+                                                         core cycle, without pause
 ``rst_core_n``          in   1      async     ..         core reset, active low
 ``rst_ctrl_n``          in   1      async     ..         control reset, active low
 ``bundle_valid``        in   1      clk       3.2 in     a bundle is offered
@@ -148,12 +148,12 @@ with ``NUM_REGS`` = 16. Every register is a 32-bit word, and address bits
 ============  ===========  ======  ==========  ==================================================
 Address       Name         Access  Reset       Fields
 ============  ===========  ======  ==========  ==================================================
-0x000         ID           RO      0x56440118  [31:16] part 0x5644, [15:8] version 0x01,
+0x000         ID           RO      0x56440110  [31:16] part 0x5644, [15:8] version 0x01,
                                                [7:6] 0, [5:0] ``NUM_REGS``
 0x004         STATUS       RO      0x00000000  [0] halted, [1] busy, [2] dma_busy, others 0
 0x008         CONTROL      RW      0x00000000  [0] halt, others read 0
 0x00C         BANK_MAP     RW      0x00000000  [0] core_buffer, others read 0
-0x010         STALL_COUNT  RO      0x00000000  [31:0] cycles lost, wraps
+0x010         STALL_COUNT  RO      0x00000000  [31:0] freeze cycles and DMA bubbles, wraps
 0x100 + 4i    R[i]         RW      0x00000000  [31:0] register file entry i, i from 0 to 31
 ============  ===========  ======  ==========  ==================================================
 
@@ -164,12 +164,13 @@ The fields have the following meaning.
 - ``busy`` is 1 while any bundle is in the skid buffer or a pipeline stage.
 - ``dma_busy`` is 1 while any DMA beat is queued or in flight, or a read
   response waits in the response queue.
-- ``halt`` set to 1 lowers ``bundle_ready``. Bundles already accepted
-  complete, and the DMA keeps running. Clearing it resumes the flow of
-  bundles.
+- ``halt`` set to 1 lowers ``bundle_ready``, which is low before the write
+  response returns. Bundles already accepted complete, and the DMA keeps
+  running. Clearing it resumes the flow of bundles.
 - ``core_buffer`` selects the core-side buffer, SRAM 4 when 0 and SRAM 5
   when 1. The other buffer is the DMA side.
-- ``STALL_COUNT`` adds one for each freeze cycle and each DMA bubble.
+- ``STALL_COUNT`` adds one for each freeze cycle and each DMA bubble. A DMA
+  bubble counts also when no bundle was waiting in its slot.
 
 4.2 Responses
 -------------
@@ -224,7 +225,8 @@ outcome.
      - The core goes first and the DMA beat waits. Only bits 3:0 of the slot
        address are checked, so a buffer access also holds the window banks
        that they select. After 16 waiting cycles the block inserts one bubble,
-       which costs one cycle and adds one to ``STALL_COUNT``. A beat at the
+       which adds one to ``STALL_COUNT`` and costs one cycle when it
+       displaces a bundle. A beat at the
        head of the queue gets its SRAMs within 24 cycles.
    * - A DMA write and a core load of one word
      - The order is free. Each word that the load touches is read whole,
@@ -291,7 +293,10 @@ Outputs                                                 Core reset            Co
 
 The core domain is cleared as soon as ``rst_core_n`` falls. This covers the
 pipeline, the skid buffer, the register file, the accumulators, the flags,
-CONTROL, BANK_MAP, STALL_COUNT and both DMA queues. Accepted bundles and
+CONTROL, BANK_MAP, STALL_COUNT and both DMA queues. The registers that drive
+the SRAM pins are the exception. They are cleared at the first rising edge of
+``clk``, while the fall of ``rst_core_n`` holds every SRAM enable low, so
+``clk`` must run for at least two cycles while ``rst_core_n`` is low. Accepted bundles and
 DMA beats in flight are dropped. Each word of a store or of a DMA write beat
 that is in flight when the reset asserts may or may not be written. No response of an earlier read
 appears after the reset. The SRAM contents are otherwise kept.

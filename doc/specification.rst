@@ -99,7 +99,8 @@ request (section 6.3). Freeze cycles are not slots.
 while a halt is requested, and whenever the skid buffer could overflow.
 Without freezes, DMA bubbles or a halt it stays high, and one bundle is
 accepted in every cycle in which ``bundle_valid`` is high. Each freeze and
-each DMA bubble costs exactly one cycle of throughput.
+each DMA bubble that displaces a bundle costs exactly one cycle of
+throughput.
 
 The 16x16 SAD search reads 64 words of reference at any byte offset from the
 window in slot 2 and 64 words of the current macroblock from the core-side
@@ -144,9 +145,11 @@ Code     Name   Lanes
 
 With ``immsel`` set, operand B is the immediate in place of register
 ``src_b``. It is ``{4{imm[7:0]}}`` in B8, ``{2{imm[15:0]}}`` in H16 and the
-sign-extended ``imm[15:0]`` in W32. RDACC, PACKSS, PACKUS, SHUF, LD and MOVHI
-use the immediate for another purpose and ignore ``immsel``. ST honours it and
-stores the replicated immediate, whose value is then also the address offset.
+sign-extended ``imm[15:0]`` in W32. The immediate is built by the coded
+format, also where the unit executes another. RDACC, PACKSS, PACKUS, SHUF, LD
+and MOVHI use the immediate for another purpose and ignore ``immsel``. ST
+honours it and stores the replicated immediate, whose value is then also the
+address offset.
 
 Register indices have 5 bits. An index of ``NUM_REGS`` or more reads as 0,
 from the register file and from forwarding alike, and a write to it is
@@ -215,7 +218,8 @@ Code  Name    L    Result
 1B    ACCZ    ..   no register write, ``acc0 = acc1 = 0``
 1C    RDACC   3    sh = ``imm[4:0]``. B8 and H16:
                    ``{sat16s(rnd(acc1, sh)), sat16s(rnd(acc0, sh))}``.
-                   W32: ``sat32s(rnd(imm[5] ? acc1 : acc0, sh))``
+                   W32 and the reserved format:
+                   ``sat32s(rnd(imm[5] ? acc1 : acc0, sh))``
 1D    SAD     3    sum of \|a - b\| over unsigned lanes, zero-extended to 32
                    bits. B8 has four lanes and H16 two, W32 executes as B8
 1E    SADA    ..   no register write, ``acc0 +=`` the SAD sum
@@ -242,13 +246,13 @@ Code  Name    L    Result
 19    SHRA    2    arithmetic >> n, truncating
 1A    SHRAR   2    ``rnd(lane, n)``, exact in lane width plus one bit
 1B    PACKSS  2    narrowing with n = ``imm[4:0]`` masked to the source lane
-                   width. Each source lane x gives ``s(x)``, which is
-                   ``rnd(x, n)`` with signed saturation to half width. H16
+                   width. Each signed source lane x gives ``s(x)``, which
+                   is ``rnd(x, n)`` with signed saturation to half width. H16
                    source: ``{s(B.hi), s(B.lo), s(A.hi), s(A.lo)}`` of 8 bits.
                    W32 and reserved source: ``{s(B), s(A)}`` of 16 bits. B8
                    executes as H16. B is always register ``src_b``
-1C    PACKUS  2    as PACKSS, with ``rnd(x, n)`` clamped to 0 to 2^k - 1, where
-                   k is the half width
+1C    PACKUS  2    as PACKSS, from signed source lanes, with ``rnd(x, n)``
+                   clamped to 0 to 2^k - 1, where k is the half width
 1D    SHUF    2    byte i of the result is byte ``imm[3i+2:3i]`` of the 64-bit
                    ``{B, A}`` (A is bytes 0 to 3). B is always register
                    ``src_b``
@@ -266,9 +270,8 @@ compare, and 0 otherwise.
 
 The flags register is written at the end of E1 in a cycle that advances.
 ``flags_valid`` is therefore high for exactly one cycle for each bundle that
-holds at least one compare, in program order, and low in every freeze cycle.
-``flags_value`` changes only with such a pulse and holds between pulses. It is
-0 after a core reset.
+holds at least one compare, in program order. ``flags_value`` changes only
+with such a pulse and holds between pulses. It is 0 after a core reset.
 
 
 4. Result Latency and Forwarding
@@ -352,12 +355,23 @@ SRAM 5, and with ``BANK_MAP[0]`` = 1 the reverse. The core never reaches the
 DMA-side buffer.
 
 The macro pins are driven as follows. ``A_MEN`` is the request gated by
-``scan_mode`` low, ``A_REN`` marks a load and ``A_WEN`` a store, and ``A_BM``
-follows the byte strobes (all ones for core stores). ``A_DLY`` is tied to 1,
-as the kit requires, and every BIST input is tied to 0. The registers that
-drive the SRAM enables, addresses and write data have no asynchronous clear.
-They are cleared at the first clock edge of a core reset, so that an access in
-progress completes cleanly and the SRAM contents are kept.
+``scan_mode`` low and by the ``rst_core_n`` pin high, ``A_REN`` marks a load
+and ``A_WEN`` a store, and ``A_BM`` follows the byte strobes (all ones for
+core stores). ``A_DLY`` is tied to 1, as the kit requires, and every BIST
+input is tied to 0.
+
+No register that reaches an SRAM pin has an asynchronous clear. The request
+state is cleared at the first rising edge of ``clk`` in a core reset. This
+covers the E1 memory flags of slots 2 and 3, the conflict flags, the deferred
+slot 3 set, the valid flags, pointers and part flag of the DMA request queue,
+and BANK_MAP. The address and write data registers have no reset. These are
+the E1 registers and operand copies of slots 2 and 3, the E2 copy of the slot
+3 request and the DMA queue entries. The fall of ``rst_core_n`` takes every
+``A_MEN`` low through gates alone, within one core period. At the first edge
+after the fall each SRAM therefore does the whole access in flight or none,
+and from the next edge it does no access until the release. No other SRAM pin
+changes between clock edges because of the reset, and the SRAM contents are
+kept.
 
 The SRAMs have no reset and power up with unknown contents. A byte has no
 defined value until a store or a DMA write has set it, and a load or DMA read
@@ -429,8 +443,9 @@ they are accepted.
 Accepted beats cross the block in two registered stages into a request queue
 of four beats at the memory channel. Read data returns through the capture
 flip-flops into a response queue at the port that holds the whole round trip.
-``dma_req_ready`` is registered from the free credits of both queues, and a
-read is issued to the SRAMs only with room for its response.
+``dma_req_ready`` is registered from the free credits of both queues. A read
+reserves its response slot when it is accepted, so the head never waits for
+room.
 
 6.3 Priority
 ------------
@@ -474,7 +489,7 @@ Address  Name         Purpose
 0x004    STATUS       halted, busy, DMA busy
 0x008    CONTROL      halt request
 0x00C    BANK_MAP     core-side buffer select
-0x010    STALL_COUNT  cycles lost to freezes and DMA bubbles
+0x010    STALL_COUNT  freeze cycles and DMA bubbles
 0x100    R[0..31]     register file entries, debug access while halted
 =======  ===========  ========================================================
 
@@ -493,7 +508,7 @@ writes of the register file use slot 3's read and write ports.
 The core clock ``clk`` has a period of 7.14 ns. The control clock
 ``clk_ctrl`` is ``clk`` gated by ``clk_ctrl_en`` in the wrapper
 ``vdp_clock_gate`` (``sg13g2_slgcp_1``). The SoC raises ``clk_ctrl_en`` in
-every other core cycle, so ``clk_ctrl`` runs at 70 MHz (14.28 ns), is
+every other core cycle, without pause, so ``clk_ctrl`` runs at 70 MHz (14.28 ns), is
 synchronous to ``clk`` and shares its tree. Only the AXI4-Lite slave runs on
 ``clk_ctrl``.
 
@@ -543,10 +558,11 @@ shift     1               1             ``clk`` 40 ns (25 MHz), ``clk_ctrl``
 ========  ==============  ============  ======================================
 
 The design has full scan. The scan flip-flops (``sg13g2_sdfrbpq_1``) are
-stitched by location into eight chains of at most 400 flip-flops, from
-``scan_in[i]`` to ``scan_out[i]``. The estimate is about 2,900 flip-flops. In
-the RTL ``scan_in`` is unread and ``scan_out`` is tied to 0. The flow inserts
-and connects the chains.
+stitched by location into eight chains, from ``scan_in[i]`` to
+``scan_out[i]``. The estimate is about 2,900 flip-flops. On the routed block
+of run r41 the chains hold 4,687 flip-flops, seven chains of 586 and one of
+585. In the RTL ``scan_in`` is unread and ``scan_out`` is tied to 0. The flow
+inserts and connects the chains.
 
 With ``scan_en`` high every data clock gate passes its clock. With
 ``scan_mode`` high the control clock gate passes every edge, both reset
@@ -693,10 +709,11 @@ placement. The loop region at 40% of its cells' area did not converge
 10.5 Pins
 ---------
 
-All 458 ports sit on the north edge. The core width allows
-1,772 / 458 = 3.87 um a pin, which rounds down to eight tracks of 0.48 um, so
-the pitch is 3.84 um and the pins span 1,755 um, centred on the edge. They
-alternate between Metal2 and Metal4. From west to east they run as
+All 458 ports sit on the north edge. The core width fixed at RTL freeze
+allows 2,043.84 / 458 = 4.46 um a pin, which rounds down to nine tracks of
+0.48 um. On the routed block of run r41 the pitch is 4.32 um and the pins run
+from x = 44.64 um to x = 2,018.88 um (a span of 1,974.24 um), centred on the
+edge. They alternate between Metal2 and Metal4. From west to east they run as
 AXI4-Lite, bundle (slot 0 to slot 3), flags, clock and reset, scan and DMA,
 in the order of the neighbors' ports. The integration notes give the full
 order.
