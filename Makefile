@@ -32,7 +32,7 @@ endef
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan scan pdn place cts groute route skew gds ci-flow check-flow clean-flow \
-        bench xcheck early ci cases picture picture-routed scan-shift tree-report regfile-paths utilization \
+        bench xcheck reset-cone early ci cases picture picture-routed scan-shift tree-report regfile-paths utilization \
         final-scan-shift signoff adopt-stamps check-stamps bench-random hold-buffers loop-report slot-matrix picture-loop FORCE
 
 synth:     $(FLOW_BUILD)/1_synth.v
@@ -168,6 +168,11 @@ bench:
 xcheck:
 	$(PYTHON) tests/xcheck/run_xcheck.py --out build/xcheck
 
+# No asynchronous clear may reach an SRAM pin, apart from the reset pin's
+# gate on A_MEN
+reset-cone:
+	$(PYTHON) tests/reset_cone/check_reset_cone.py --out build/reset_cone
+
 # The RTL bench from random initial values, two seeds for every case
 bench-random:
 	$(PYTHON) tests/random_init/run_random_init.py --out build/random_init
@@ -181,7 +186,7 @@ cases:
 check-stamps:
 	bash tests/make/run_stamps.sh
 
-ci: check-stamps bench xcheck bench-random ci-flow early scan-shift
+ci: check-stamps bench xcheck reset-cone bench-random ci-flow early scan-shift
 
 # Placement picture for the README
 picture: $(FLOW_BUILD)/5_place.odb
