@@ -19,6 +19,17 @@ edge, the memory channel between them and the logic above. Drawn by
 
 ## Status
 
+The RTL at 3bf6576 mends a core reset hazard: the registers that drive the
+SRAM pins had asynchronous clears, so a reset that fell close to a `clk`
+edge could let a macro write a word that no access was writing. They now
+clear at the first `clk` edge or have no reset, and the `rst_core_n` pin
+gates every `A_MEN` (specification, section 5.2). The reset cone check
+(`make reset-cone`, in CI) reads every SRAM pin's fan-in from the RTL and
+fails on the earlier RTL. Release 1.5 below was laid out from the RTL before
+this change (fbecce5), so it does not carry the mend. Run r58, `make
+THREADS=8 signoff` of 3bf6576 from a clean checkout, lays out the mended
+RTL and has not yet ended.
+
 Release 1.5 passes sign-off. Run r54, `make THREADS=8 signoff` in a clone
 of ce62653 (RTL fbecce5) with the stages up to the routed block taken over
 from r52, a clean build of c800762 whose stage inputs up to routing are
