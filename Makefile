@@ -32,7 +32,7 @@ endef
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan scan pdn place cts groute route skew gds ci-flow check-flow clean-flow \
-        bench xcheck reset-cone early ci cases picture picture-routed scan-shift tree-report regfile-paths utilization \
+        bench xcheck reset-cone reset-race final-reset-race early ci cases picture picture-routed scan-shift tree-report regfile-paths utilization \
         final-scan-shift signoff adopt-stamps check-stamps bench-random hold-buffers loop-report slot-matrix picture-loop FORCE
 
 synth:     $(FLOW_BUILD)/1_synth.v
@@ -173,6 +173,11 @@ xcheck:
 reset-cone:
 	$(PYTHON) tests/reset_cone/check_reset_cone.py --out build/reset_cone
 
+# A core reset at a sweep of offsets before the SRAM clock edge, in a
+# simulation of the placed netlist with its delays
+reset-race: $(FLOW_BUILD)/5_place.odb
+	$(PYTHON) tests/reset_race/run_reset_race.py --odb $< --corner typ --out build/reset_race
+
 # The RTL bench from random initial values, two seeds for every case
 bench-random:
 	$(PYTHON) tests/random_init/run_random_init.py --out build/random_init
@@ -186,7 +191,7 @@ cases:
 check-stamps:
 	bash tests/make/run_stamps.sh
 
-ci: check-stamps bench xcheck reset-cone bench-random ci-flow early scan-shift
+ci: check-stamps bench xcheck reset-cone bench-random ci-flow early scan-shift reset-race
 
 # Placement picture for the README
 picture: $(FLOW_BUILD)/5_place.odb
@@ -331,12 +336,18 @@ picture-loop: loop-report
 final-scan-shift: $(FINAL_DB)
 	$(PYTHON) tests/scan/run_scan.py $(FINAL_DB) --chains $(FLOW_BUILD)/reports/scan_chains.txt --out build/scan_final
 
+# The core reset sweep on the final netlist with its extracted slow-corner
+# parasitics
+final-reset-race: $(FINAL_DB) $(VIEWS)/vdp_slow.spef
+	$(PYTHON) tests/reset_race/run_reset_race.py --odb $(FINAL_DB) --spef $(VIEWS)/vdp_slow.spef \
+	    --corner slow --out build/reset_race_final
+
 # The whole sign-off from a clean checkout: every stage to GDS, the views,
 # the command and the own scripts. Every script runs even when one fails.
 signoff: $(FLOW_BUILD)/vdp.gds views
 	status=0; \
 	signoff run signoff/vdp.toml -j $(THREADS) --out $(SIGNOFF_OUT)/vdp || status=1; \
-	for target in final-scan-shift xcheck bench-random tree-report regfile-paths hold-buffers loop-report slot-matrix utilization; do \
+	for target in final-scan-shift final-reset-race xcheck bench-random tree-report regfile-paths hold-buffers loop-report slot-matrix utilization; do \
 	    $(MAKE) $$target || { echo "signoff: make $$target failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -294,12 +294,14 @@ Outputs                                                 Core reset            Co
 The core domain is cleared as soon as ``rst_core_n`` falls. This covers the
 pipeline, the skid buffer, the register file, the accumulators, the flags,
 CONTROL, BANK_MAP, STALL_COUNT and both DMA queues. The registers that drive
-the SRAM pins are the exception. They are cleared at the first rising edge of
-``clk``, while the fall of ``rst_core_n`` holds every SRAM enable low, so
-``clk`` must run for at least two cycles while ``rst_core_n`` is low. Accepted bundles and
-DMA beats in flight are dropped. Each word of a store or of a DMA write beat
-that is in flight when the reset asserts may or may not be written. No response of an earlier read
-appears after the reset. The SRAM contents are otherwise kept.
+the SRAM pins are the exception. They are cleared at the first rising edge
+of ``clk``, while the fall of ``rst_core_n`` holds every SRAM enable low, so
+``clk`` must run for at least two cycles while ``rst_core_n`` is low.
+Accepted bundles and DMA beats in flight are dropped. Each word of a store
+or of a DMA write beat that is in flight when the reset asserts may or may
+not be written, and it is undefined when the fall reaches the SRAM enable
+within the macro's setup or hold time of a clock edge. No response of an
+earlier read appears after the reset. The SRAM contents are otherwise kept.
 
 The slave sees the core reset through a two-stage synchronizer, at the
 latest at the third rising edge of ``clk_ctrl`` after ``rst_core_n`` falls.

@@ -369,7 +369,9 @@ the E1 registers and operand copies of slots 2 and 3, the E2 copy of the slot
 3 request and the DMA queue entries. The fall of ``rst_core_n`` takes every
 ``A_MEN`` low through gates alone, within one core period. At the first edge
 after the fall each SRAM therefore does the whole access in flight or none,
-and from the next edge it does no access until the release. No other SRAM pin
+and from the next edge it does no access until the release. When the fall
+reaches ``A_MEN`` within the SRAM's setup or hold time of that edge, the
+words of the access in flight are undefined. No other SRAM pin
 changes between clock edges because of the reset, and the SRAM contents are
 kept.
 
