@@ -60,6 +60,13 @@ to     = ["u_ctrl_reset_sync.stage1"]
 modes  = ["func"]
 reason = "control reset, sampled as data by a two-stage synchronizer on clk_ctrl whose output clears the control registers synchronously"
 
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+to     = ["u_scratchpad.g_sram[*].u_sram.u_macro.A_MEN"]
+modes  = ["func"]
+reason = "the core reset pin gates each SRAM enable through logic alone, so that no access starts from the second clock edge after the fall while the request registers clear at the edges; every other SRAM pin changes only at clock edges, the one-period maximum delay of constraints/func.sdc bounds this path, and tests/reset_race sweeps the fall against the SRAM clock edge"
+
 # Structure
 
 [[allow]]
