@@ -35,7 +35,7 @@ endef
         bench xcheck reset-cone reset-race final-reset-race early ci cases picture picture-routed scan-shift tree-report regfile-paths utilization \
         final-scan-shift signoff adopt-stamps check-stamps bench-random hold-buffers loop-report slot-matrix picture-loop FORCE
 
-synth:     $(FLOW_BUILD)/1_synth.v
+synth:     $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/1_synth_base.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 scan:      $(FLOW_BUILD)/3_scan.odb
 pdn:       $(FLOW_BUILD)/4_pdn.odb
@@ -51,29 +51,50 @@ gds:       $(FLOW_BUILD)/vdp.gds
 # -----------------------------------------------------------------------------
 
 # ORFS keeps its own timestamps, so its synthesis outputs are cleared first
-# to follow changes in the settings as well as in the sources.
-$(FLOW_BUILD)/1_synth.v: $(STAMPS)/1_synth.v.hash
-	@mkdir -p $(LOGS)
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ORFS_WORK)) \
-	    RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$(THREADS) clean_synth
-	nice $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ORFS_WORK)) \
-	    RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$(THREADS) synth 2>&1 | tee $(LOGS)/synth.log
-	cp $(ORFS_OUT)/1_2_yosys.v $@
-	@mkdir -p $(FLOW_BUILD)/reports
-	cp $(ORFS_WORK)/reports/ihp-sg13g2/vdp/base/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
+# to follow changes in the settings as well as in the sources. Arguments:
+# ORFS work folder, RTL folder, log name, report name.
+define orfs_synth
+	@mkdir -p $(LOGS) $(FLOW_BUILD)/reports
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(1)) \
+	    RTL_DIR=$(abspath $(2)) NUM_CORES=$(THREADS) clean_synth
+	nice $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(1)) \
+	    RTL_DIR=$(abspath $(2)) NUM_CORES=$(THREADS) synth 2>&1 | tee $(LOGS)/$(3).log
+	cp $(1)/results/ihp-sg13g2/vdp/base/1_2_yosys.v $@
+	cp $(1)/reports/ihp-sg13g2/vdp/base/synth_stat.txt $(FLOW_BUILD)/reports/$(4).txt
 	@$(record_stamp)
-$(STAMPS)/1_synth.v.hash: private reads := $(RTL) flow/config.mk constraints/func.sdc
-$(STAMPS)/1_synth.v.hash: private tool_reads := Makefile platforms/ihp-sg13g2/config.mk \
+endef
+
+SYNTH_TOOL_READS := Makefile platforms/ihp-sg13g2/config.mk \
     platforms/ihp-sg13g2/cells_clkgate.v platforms/ihp-sg13g2/cells_latch.v \
     $(addprefix scripts/,variables.mk variables.yaml util.tcl synth.sh synth.tcl synth_preamble.tcl \
         synth_canonicalize.tcl synth_stdcells.tcl synth_wrap_operators.tcl synth_wrap_operators-booth.v \
         abc_speed.script abc_speed_gia_only.script abc_area.script abc_retime.script)
 
+# The current RTL, which sign-off proves the final netlist against
+$(FLOW_BUILD)/1_synth.v: $(STAMPS)/1_synth.v.hash
+	$(call orfs_synth,$(ORFS_WORK),$(RTL_DIR),synth,synth_stat)
+$(STAMPS)/1_synth.v.hash: private reads := $(RTL) flow/config.mk constraints/func.sdc
+$(STAMPS)/1_synth.v.hash: private tool_reads := $(SYNTH_TOOL_READS)
+
+# The layout is placed from the RTL before the SRAM reset mend, which
+# flow/layout_base.patch takes back, and flow/reset_mend.tcl gives the placed
+# netlist the mend.
+BASE_RTL := $(FLOW_BUILD)/base_rtl
+
+$(FLOW_BUILD)/1_synth_base.v: $(STAMPS)/1_synth_base.v.hash
+	rm -rf $(BASE_RTL)
+	mkdir -p $(BASE_RTL)
+	cp $(RTL) $(BASE_RTL)/
+	patch -s -p2 -d $(BASE_RTL) < flow/layout_base.patch
+	$(call orfs_synth,$(ORFS_WORK)_base,$(BASE_RTL),synth_base,synth_stat_base)
+$(STAMPS)/1_synth_base.v.hash: private reads := $(RTL) flow/layout_base.patch flow/config.mk constraints/func.sdc
+$(STAMPS)/1_synth_base.v.hash: private tool_reads := $(SYNTH_TOOL_READS)
+
 # -----------------------------------------------------------------------------
 # Physical stages
 # -----------------------------------------------------------------------------
 
-$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(STAMPS)/2_floorplan.odb.hash
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth_base.v $(STAMPS)/2_floorplan.odb.hash
 	$(call stage,floorplan)
 $(STAMPS)/2_floorplan.odb.hash: private reads := flow/floorplan.tcl flow/pins.py $(RTL_DIR)/vdp.sv $(SETUP)
 
@@ -87,7 +108,8 @@ $(STAMPS)/4_pdn.odb.hash: private reads := flow/pdn.tcl $(SETUP)
 
 $(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_pdn.odb $(STAMPS)/5_place.odb.hash
 	$(call stage,place)
-$(STAMPS)/5_place.odb.hash: private reads := flow/place.tcl flow/cluster.tcl flow/scan_stitch.tcl flow/tie_cells.tcl $(SETUP)
+$(STAMPS)/5_place.odb.hash: private reads := flow/place.tcl flow/cluster.tcl flow/scan_stitch.tcl flow/reset_mend.tcl \
+    flow/tie_cells.tcl $(SETUP)
 
 $(FLOW_BUILD)/6_tree.odb: $(FLOW_BUILD)/5_place.odb $(STAMPS)/6_tree.odb.hash
 	$(call stage,cts)
@@ -182,7 +204,7 @@ reset-race: $(FLOW_BUILD)/5_place.odb
 bench-random:
 	$(PYTHON) tests/random_init/run_random_init.py --out build/random_init
 
-early: $(FLOW_BUILD)/5_place.odb
+early: $(FLOW_BUILD)/5_place.odb $(FLOW_BUILD)/1_synth.v
 	signoff run signoff/vdp.toml --early $(FLOW_BUILD)/5_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
 cases:
@@ -344,7 +366,7 @@ final-reset-race: $(FINAL_DB) $(VIEWS)/vdp_slow.spef
 
 # The whole sign-off from a clean checkout: every stage to GDS, the views,
 # the command and the own scripts. Every script runs even when one fails.
-signoff: $(FLOW_BUILD)/vdp.gds views
+signoff: $(FLOW_BUILD)/vdp.gds $(FLOW_BUILD)/1_synth.v views
 	status=0; \
 	signoff run signoff/vdp.toml -j $(THREADS) --out $(SIGNOFF_OUT)/vdp || status=1; \
 	for target in final-scan-shift final-reset-race xcheck bench-random tree-report regfile-paths hold-buffers loop-report slot-matrix utilization; do \
@@ -379,7 +401,8 @@ $(STAMPS)/%.odb.hash: private settings = THREADS=$(THREADS)
 
 # Stamped output                  Input stage
 STAGE_CHAIN := 1_synth.v: \
-               2_floorplan.odb:1_synth.v \
+               1_synth_base.v: \
+               2_floorplan.odb:1_synth_base.v \
                3_scan.odb:2_floorplan.odb \
                4_pdn.odb:3_scan.odb \
                5_place.odb:4_pdn.odb \

@@ -7,7 +7,7 @@ source flow/setup.tcl
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_lef $sram_dir/lef/$sram.lef
-read_verilog $build/1_synth.v
+read_verilog $build/1_synth_base.v
 link_design vdp
 read_sdc constraints/func.sdc
 
