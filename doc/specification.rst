@@ -708,6 +708,17 @@ half and added 95,000 um2 of repair buffers, with no better loop slack at
 placement. The loop region at 40% of its cells' area did not converge
 (r27).
 
+Global placement runs on the netlist of the RTL without the SRAM reset mend
+of section 5.2, which ``flow/layout_base.patch`` takes out of a copy of the
+RTL. Right after it, ``flow/reset_mend.tcl`` gives the placed netlist the
+mend: an AND gate ahead of each of the 20 request registers with their reset
+pins tied high, the reset pins of the 246 address and data registers tied
+high, and an AND gate with the ``rst_core_n`` pin on each ``A_MEN``. The
+netlist synthesized from the mended RTL placed the operand groups of slots 1
+to 3 up to 533 um wide and missed setup by 0.447 ns after routing (r58),
+while the earlier netlist places as before. Sign-off proves the final
+netlist against the synthesized current RTL and against the RTL.
+
 10.5 Pins
 ---------
 

@@ -1,0 +1,139 @@
+==========================================================
+r58 and r59: the SRAM reset mend, resynthesized and as ECO
+==========================================================
+
+1. The hazard and the mend
+==========================
+
+The SRAM requests are clocked into the macros at the end of E1, so the
+registers of E1, of the DMA head and of the buffer select reach ``A_MEN``,
+``A_WEN``, ``A_ADDR``, ``A_DIN`` and ``A_BM`` through logic alone. Each of
+them had an asynchronous clear from the core reset, and the constraints time
+that reset only at its release. A fall of ``rst_core_n`` shortly before a
+``clk`` edge could therefore clear some of them and not others by the time
+the macros sampled their pins, and a macro could write a word that no access
+was writing.
+
+In the RTL of 3bf6576 no register that reaches an SRAM pin has an
+asynchronous clear. Twenty request registers (the E1 memory flags, both
+conflict flags, the deferred slot 3 set, the DMA queue's valid flags,
+pointers and part flag, and BANK_MAP) clear at the first edge of a core
+reset, and the operand copies and E1 registers of slots 2 and 3 (246
+flip-flops) have no reset. Each ``A_MEN`` is gated by the ``rst_core_n`` pin,
+a combinational path that the existing one-period maximum delay from the
+reset pins bounds. On r58's routed block that path takes 1.32 to 1.88 ns
+at the slow corner against a bound of 6.46 to 6.89 ns (7.14 ns less the
+macro's setup time).
+
+Two tests came with the mend:
+
+- ``make reset-cone`` reads each SRAM pin's fan-in from the elaborated RTL.
+  It passes 36 of 36 pin groups on 3bf6576 and fails all 36 on cc35905,
+  whose cones hold asynchronous flip-flops such as ``u_core.e1_memory``,
+  ``bank_map``, ``u_scratchpad.advance`` and ``e2_set3``.
+- ``make reset-race`` simulates a placed or final netlist with its SDF
+  delays and drops ``rst_core_n`` at 25 ps steps before the SRAM clock edge
+  during a DMA buffer write and a slot 2 and a slot 3 store
+  (``tests/reset_race/README.rst``). The results were as follows.
+
+=====================================  ======  ===============  =============
+Netlist                                Corner  Points passed    Failed
+=====================================  ======  ===============  =============
+cc35905 placed (4 threads)             typ     660 of 711       51
+cc35905 placed (4 threads)             slow    630 of 711       81
+r58 placed                             typ     711 of 711       0
+r58 placed                             slow    711 of 711       0
+r58 placed                             fast    711 of 711       0
+r58 routed before the ECO, SPEF        slow    711 of 711       0
+=====================================  ======  ===============  =============
+
+On the earlier netlist the slot 2 store wrote ``ffefa5c3`` in place of
+``ffffa5c3`` at offsets of 2.075 to 2.325 ns (typical), because one data bit
+(``A_DIN[20]``) had cleared before the edge, and ``A_WEN`` moved inside the
+macro's setup time at larger offsets. The DMA case did not fail there: on
+that placement ``entry_valid[0]`` clears at 1.92 ns and ``bank_map`` at
+2.10 ns, so the grant drops before the buffer select changes. The case that
+the mend is for needs the other order, which this placement does not have.
+
+2. r58, the mended RTL resynthesized
+====================================
+
+r58 is ``make THREADS=8 signoff`` in a clean clone of 3bf6576, on a machine
+that rebuilds release 1.5's databases: the RTL of cc35905 at eight threads
+gave the same placement (887,748 um2, -0.146 ns, TNS -7.48 ns) and global
+route (971,718 um2, -0.898 ns, TNS -326.07 ns) as r52 and r55. The table
+compares the stages.
+
+=====================  ========================  ========================
+Stage                  r52 / r55 (RTL fbecce5)   r58 (RTL 3bf6576)
+=====================  ========================  ========================
+Placement              887,748 um2, 45.8%,       890,838 um2, 45.9%,
+                       -0.146 ns                 -0.243 ns
+Global route           971,718 um2, 49.0%,       975,567 um2, 49.2%,
+                       -0.898 ns, TNS -326.1     -1.059 ns, TNS -483.5
+ECO, before its steps  -0.868 ns, TNS -54.60     -0.942 ns, TNS -125.23
+ECO, round 1           -0.177 ns                 -0.465 ns
+ECO, kept round        -0.042 ns (round 2)       -0.447 ns (round 4)
+Sign-off setup         +0.0079 ns (r54, r55)     -0.447 ns, 181 endpoints
+Routed utilization     47.84%                    48.01%
+=====================  ========================  ========================
+
+``signoff run`` read SIGNOFF FAIL (24 passed)::
+
+    FAIL  crossings    3 of 4 items passed
+          fail unlisted/func: 6 crossings with no [[crossing]] entry: rst_core_n (asynchronous) to u_scratchpad.g_sram[5].u_sram.u_macro.A_MEN (clk)
+    FAIL  electrical   15 of 19 items passed
+          fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_scratchpad.g_sram[3].u_sram.u_macro/A_DOUT[9] 74.28 fF (at most 64)
+    FAIL  slack        41 of 42 items passed
+          fail setup/func/slow_1p08V_125C: -0.44731 ns (at least 0), u_core.u_operand.g_register[0].u_register.q[33]$_DFF_PN0_/Q to u_core.u_operand.g_register[1].u_register.q[53]$_DFF_PN0_/D; 181 of 9892 endpoints miss, by 21.13 ns in all
+    FAIL  clocks       14 of 16 items passed
+          fail slew/func/typ_1p20V_25C: 245 ps (at most 150), u_core.u_regfile.g_entry[3].u_entry.value[25]$_DFF_PN0_/CLK; 10 of 4687 pins over
+
+The record check failed on the same slack and on the wire length (4.92
+against 4.75 m). Equivalence, gate-level runs, LVS, DRC and routing passed.
+Among the project's scripts, ``regfile-paths`` (forwarding -0.447 ns),
+``utilization`` (45.89% placed, 48.01% routed) and ``hold-buffers`` (12
+hold buffers that reach no endpoint or no startpoint) failed. The crossing
+is now listed in ``signoff/vdp.toml`` with its reason, and the crossings
+check on r58's build then reads 5 of 5.
+
+The loss is in global placement. The ALU copies of the operand registers
+of slots 0 to 3 span 128, 164, 161 and 276 um east to west in release 1.5's
+placement, and 225, 381, 533 and 438 um in r58's. The worst path starts
+at ``g_register[0].q[33]``, which drives 0.22 pF to its ALU 212 um away
+(0.85 ns from clock to output). Both runs leave global placement the same
+way, diverging near iteration 410 and going back to a snapshot at an
+overflow of 0.208 or 0.209. A third netlist (the mended RTL with the reset
+of the slot 2 and 3 operand and E1 registers given back, made only to
+locate the loss and never a candidate) did not diverge, ran to the end and
+read -15.392 ns before setup repair, and was stopped. Global placement of
+this flow therefore lands in unrelated arrangements for small netlist
+changes, and no setting was found that would make the resynthesized
+netlist place like release 1.5.
+
+3. The mend as an ECO at placement
+==================================
+
+The flow now places the block from the netlist of the RTL before the mend,
+which ``flow/layout_base.patch`` restores in a copy of ``rtl/``, and
+``flow/reset_mend.tcl`` makes the netlist changes right after global
+placement, before the tie cells are shared out, the ports are buffered and
+the electrical and setup repair run:
+
+- an ``and2_1`` ahead of each of the 20 request registers, with the
+  register's own reset net as second input, and its reset pin tied high
+  (the local advance flag is stored inverted, so clearing it sets advance);
+- the reset pins of the 246 address and data registers tied high;
+- an ``and2_1`` on each ``A_MEN`` with the ``rst_core_n`` pin's net.
+
+The current RTL is synthesized as well (``1_synth.v``), and sign-off's
+``equiv`` proves the final netlist against it register by register, and
+``rtl`` against the RTL. The trial placement of ca0ee5f from release 1.5's
+floorplan went back to the same snapshot (iteration 411, overflow 0.208,
+the same wire length) and read 888,775 um2, 45.8% and -0.146 ns (TNS -7.57
+ns) against 887,748 um2 and -0.146 ns (TNS -7.48 ns) without the mend.
+
+4. r59
+======
+
+Not yet ended.

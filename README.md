@@ -23,12 +23,25 @@ The RTL at 3bf6576 mends a core reset hazard: the registers that drive the
 SRAM pins had asynchronous clears, so a reset that fell close to a `clk`
 edge could let a macro write a word that no access was writing. They now
 clear at the first `clk` edge or have no reset, and the `rst_core_n` pin
-gates every `A_MEN` (specification, section 5.2). The reset cone check
-(`make reset-cone`, in CI) reads every SRAM pin's fan-in from the RTL and
-fails on the earlier RTL. Release 1.5 below was laid out from the RTL before
-this change (fbecce5), so it does not carry the mend. Run r58, `make
-THREADS=8 signoff` of 3bf6576 from a clean checkout, lays out the mended
-RTL and has not yet ended.
+gates every `A_MEN` (specification, section 5.2). Two tests show it: the
+reset cone check (`make reset-cone`) reads every SRAM pin's fan-in from the
+RTL, and the reset race test (`make reset-race`) simulates the placed
+netlist with its SDF delays while `rst_core_n` falls at 25 ps steps before
+the SRAM clock edge. Both pass on the mended RTL and fail on the earlier one
+(36 of 36 pin groups; 51 of 711 sweep points on its placed netlist).
+
+Release 1.5 below was laid out from the RTL before the mend (fbecce5), so it
+does not carry it. Run r58, `make THREADS=8 signoff` of 3bf6576 from a clean
+checkout, resynthesized the mended RTL and read SIGNOFF FAIL: setup -0.447
+ns on the forwarding loop (181 endpoints), an SRAM output over its
+capacitance limit, ten clock pins over the typical-corner slew limit and
+the unlisted reset crossing (now listed). Global placement of the new
+netlist spread the operand groups, so the flow of ca0ee5f places the
+netlist of the earlier RTL and gives it the mend right after global
+placement (`flow/reset_mend.tcl`), and sign-off proves the final netlist
+against the current RTL. Its placement reads as release 1.5's (-0.146 ns,
+45.8%). Run r59, `make THREADS=8 signoff` of ca0ee5f from a clean checkout,
+has not yet ended ([runs/r58_r59_reset_mend.rst](runs/r58_r59_reset_mend.rst)).
 
 Release 1.5 passes sign-off. Run r54, `make THREADS=8 signoff` in a clone
 of ce62653 (RTL fbecce5) with the stages up to the routed block taken over
