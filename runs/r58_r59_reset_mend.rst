@@ -21,7 +21,7 @@ pointers and part flag, and BANK_MAP) clear at the first edge of a core
 reset, and the operand copies and E1 registers of slots 2 and 3 (246
 flip-flops) have no reset. Each ``A_MEN`` is gated by the ``rst_core_n`` pin,
 a combinational path that the existing one-period maximum delay from the
-reset pins bounds. On r58's routed block that path takes 1.32 to 1.88 ns
+reset pins bounds. On r58's global-routed block that path takes 1.32 to 1.88 ns
 at the slow corner against a bound of 6.46 to 6.89 ns (7.14 ns less the
 macro's setup time).
 

@@ -107,3 +107,11 @@ The trials r52 to r54 (``runs/r52_r54_area.rst``) left these:
 - ``r53_buffer_step.patch``: a second pass of the ECO's data step and
   the buffer step, which takes out repair buffers with wide slack inside
   incremental routing, against the flow of c800762.
+
+Run r58 (``runs/r58_r59_reset_mend.rst``) left these, which run on its
+build of 3bf6576 and on a build of cc35905:
+
+- ``r58_operand_spread.tcl``: the extents of each operand register group
+  and E1 register of a placed database (``DB`` set to it).
+- ``r58_reset_gate_path.tcl``: the delay from ``rst_core_n`` to each
+  ``A_MEN`` on the global-routed database.
