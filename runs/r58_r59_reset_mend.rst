@@ -45,6 +45,7 @@ r58 placed                             typ     711 of 711       0
 r58 placed                             slow    711 of 711       0
 r58 placed                             fast    711 of 711       0
 r58 routed before the ECO, SPEF        slow    711 of 711       0
+ca0ee5f placed (section 3)             typ     711 of 711       0
 =====================================  ======  ===============  =============
 
 On the earlier netlist the slot 2 store wrote ``ffefa5c3`` in place of
