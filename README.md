@@ -137,9 +137,10 @@ known weaknesses in section 12 of [doc/integration.rst](doc/integration.rst).
 The test command is `make ci`. Its script `.ci/run` runs two lanes side by
 side (the flow at 8 threads, the bench at 4 jobs) with logs in `build/ci/`.
 It covers the stage stamp check, the bench with coverage and mutants, the
-four-state check, the random-start RTL bench, synthesis to placement with
-the floorplan and scan check, the early sign-off and the scan shift
-simulation. Every recorded figure uses 8 threads, because placements at
+four-state check, the reset cone check, the random-start RTL bench,
+synthesis to placement with the floorplan and scan check, the early
+sign-off, the scan shift simulation and the reset race sweep on the placed
+netlist. On this project's 15-core machine a run of 2761722 took 655 s. Every recorded figure uses 8 threads, because placements at
 other counts differ. The table gives the other targets.
 
 | Command | Result |
@@ -148,10 +149,20 @@ other counts differ. The table gives the other targets.
 | `make adopt-stamps` | stamps a build made before the stamps |
 | `make views`, `check-views`, `pin-table`, `readback` | hand-off views, abstract check, pin table, read-back |
 | `make regfile-paths`, `make tree-report`, `make slot-matrix` | register file, clock tree and loop-by-slot reports in `build/flow/reports/` |
+| `make reset-cone`, `make reset-race`, `make final-reset-race` | SRAM pin cones of the RTL; the core reset sweep on the placed, or the final, netlist |
 | `make THREADS=8 signoff` | clean rebuild, `signoff run signoff/vdp.toml`, then the project's checks and reports, all run even when one fails |
 | `signoff run signoff/drc_extra.toml --only drc` | the kit's extra DRC rules alone |
 | `make picture-routed`, `make picture-loop` | layout pictures |
 | `make cases` | test cases from the model |
+
+Synthesis runs twice. The layout is placed from `1_synth_base.v`, the
+netlist of the RTL with `flow/layout_base.patch` applied (the RTL before
+the SRAM reset mend), and `flow/reset_mend.tcl` gives it the mend right
+after global placement. `1_synth.v` is the netlist of the current RTL, which
+sign-off proves the final netlist against. The trial scripts and patches in
+`runs/trials/` stay outside the flow and CI, and
+[runs/trials/README.rst](runs/trials/README.rst) names the commit each one
+runs at.
 
 Each stage output has a stamp in `build/flow/stamps/` with the hashes of
 its inputs, so a stage is redone only when an input's content changes. The
