@@ -528,6 +528,21 @@ checks of the block. Each figure names the run that measured it.
   converge) and the operand clock gates on a chain of their own (r38,
   r40). Only the ECO, the region at 30% and the operand clock chain were
   taken.
+- Global placement decides the loop's arrangement, and the outcome turns on
+  where it diverges and returns to a snapshot (near iteration 410 on
+  release 1.5's netlist). The netlist synthesized from the RTL with the
+  SRAM reset mend placed the operand groups of slots 1 to 3 up to 533 um
+  wide and missed setup by 0.447 ns after routing (r58). Another netlist of
+  the same size did not diverge and read -15.4 ns before repair. The flow
+  therefore places the netlist of the RTL before the mend and carries the
+  mend as a netlist change after global placement (specification, section
+  10.4), and a later RTL change meets the same hazard.
+- The core reset sweep (``tests/reset_race``) covers one DMA buffer write
+  and one store in each memory slot, at 25 ps steps and one corner a run.
+  On the placed netlist of the RTL before the mend it failed on both
+  stores, but not on the DMA write, whose grant fell there before the
+  buffer select moved. A reset at the upper DMA word, a window beat, a DMA
+  read and a deferred slot 3 access are not swept.
 - ``extract_parasitics`` rewrites the routed wires of the database in
   memory and drops the router's minimum-area patches. The flow therefore
   extracts only in sessions of their own that save nothing
