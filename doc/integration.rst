@@ -12,7 +12,16 @@ on Metal1 to Metal5 and its power grid on Metal5 and TopMetal1, and it
 leaves TopMetal2 to the chip. Its views are written from the routed
 database by ``make views`` (section 10).
 
-Figures in these notes name the run that measured them. Release 1.5 is
+Figures in these notes name the run that measured them. The RTL now
+carries the SRAM reset mend (specification, section 5.2, and interface
+specification, section 6.2). Its layout, run r59, is not signed off: setup
+misses by 0.051 ns on six forwarding loop endpoints and four clock pins
+read 198 ps of slew at the typical corner (``runs/r58_r59_reset_mend.rst``).
+Its pins, outline, supplies and constraints are release 1.5's, apart from
+the path from ``rst_core_n`` to each SRAM enable. The views and read-back
+margins below are release 1.5's, which does not carry the mend.
+
+Release 1.5 is
 run r54 (``runs/releases.rst``, section 6). It differs from release 1.4 in
 the routed block only: data cells and leaf clock buffers sized down where
 the extraction leaves slack, and one balancing buffer taken out of the
@@ -471,6 +480,8 @@ that measured it.
 =============================================  =============================================  =============
 Item                                           Figure                                         Run
 =============================================  =============================================  =============
+Setup of the mended layout, slow corner         -0.051 ns on six forwarding loop endpoints     r59
+Clock pin slew of the mended layout, typical   198 ps against 150 ps on four pins             r59
 Utilization after placement                    45.77% against the 43.5% bound                 r54
 Utilization after routing                      47.84% against the 46.5% bound                 r54
 DRC                                            0 markers from 590 rules of the main deck      r48

@@ -74,6 +74,7 @@ r56    fbecce5 / 9f11434, trial    routed ECO, 2   stopped   --         --      
        (round 1)                                   -0.152    -1.55      (-0.247)         --        --     923,697
 r57    fbecce5 / f196677           sign-off        -0.0025   -0.0025    (-0.0031)        0         clean  924,284
 r58    3bf6576 / 3bf6576           sign-off        -0.447    -21.13     (0.014)          0         clean  945,613
+r59    3bf6576 / ca0ee5f           sign-off        -0.051    -0.25      (0.031)          0         clean  943,400
 =====  ==========================  ==============  ========  =========  ===============  ========  =====  ==========
 
 runs/signoff.csv holds the figures that sign-off's record check compares

@@ -137,4 +137,59 @@ ns) against 887,748 um2 and -0.146 ns (TNS -7.48 ns) without the mend.
 4. r59
 ======
 
-Not yet ended.
+r59 is ``make THREADS=8 signoff`` in a clean clone of ca0ee5f, with nothing
+taken over. Its placement equals the trial's (888,775 um2, -0.146 ns), and
+the later stages read as in the table, beside the rebuild of release 1.5's
+flow on the earlier RTL on the same machine.
+
+=====================  ========================  ========================
+Stage                  release 1.5 flow, RTL     r59 (ca0ee5f)
+                       of cc35905
+=====================  ========================  ========================
+Placement              887,748 um2, -0.146 ns    888,775 um2, -0.146 ns
+Global route           971,718 um2, -0.898 ns,   972,805 um2, -1.230 ns,
+                       TNS -326.07               TNS -336.10
+ECO, before its steps  -0.868 ns, TNS -54.60     -0.954 ns, TNS -72.01
+ECO, round 1           -0.177 ns                 -0.277 ns
+ECO, round 2           -0.042 ns                 -0.056 ns
+ECO, round 3           -0.068 ns                 -0.051 ns
+ECO, round 4           -0.043 ns                 -0.056 ns
+Kept                   round 2                   round 3
+Sign-off setup         +0.0079 ns (r54, r55)     -0.051 ns, 6 endpoints
+=====================  ========================  ========================
+
+``signoff run`` read SIGNOFF FAIL (26 passed)::
+
+    FAIL  slack        41 of 42 items passed
+          fail setup/func/slow_1p08V_125C: -0.051018 ns (at least 0), u_core.u_operand.g_register[2].u_register.q[0]$_DFF_PN0_/Q to u_core.u_operand.g_unit_register[1].u_register.q[22]$_DFF_PN0_/D; 6 of 9892 endpoints miss, by 0.2502 ns in all
+    FAIL  clocks       14 of 16 items passed
+          fail slew/func/typ_1p20V_25C: 197.97 ps (at most 150), u_core.g_e1[3].g_shift_slot.u_register.q[30]$_DFF_PN0_/CLK; 4 of 4687 pins over
+    FAIL  record       15 of 17 items passed
+          fail excepted_endpoints: 34, recorded as 10 (within 0.02)
+          fail timed_endpoints: 24666, recorded as 25192 (within 504)
+
+Equivalence with the synthesized current RTL (``equiv``, 6 of 6) and with
+the RTL (``rtl``, 6 of 6) passed, so the placed netlist change gives the
+mended function, and so did crossings (5 of 5), electrical (19 of 19),
+gate-level runs (24 of 24), routing, antennas, LVS and the main DRC decks.
+Hold passes by 0.031 ns, the cell area is 943,400 um2 and the power 41.37
+mW (r54: 941,124 um2, 41.25 mW). The record figures that moved are the
+mend's own: the 246 reset pins tied high leave the recovery checks (24,666
+timed endpoints against 25,192), and the maximum delay from the reset pins
+now also covers the six ``A_MEN`` gates and their antenna diodes (34
+excepted endpoints against 10). They need ``--record`` once the block
+passes.
+
+The six setup endpoints are forwarding loop paths from
+``g_register[2].q[0]`` and ``g_register[3].q[32]``, within 0.051 ns. The
+global route started 0.33 ns worse than release 1.5's (-1.230 ns, on
+``g_unit_register[2].q[47]`` into the slot 2 shifter, against -0.978 ns on
+that path), and the ECO's rounds did not make that up. Where the repair
+stages between placement and global route parted from release 1.5's on
+the changed netlist was not traced. The clock
+slew miss is one leaf: the routed-block area step sized
+``clkbuf_4_8__f_u_core.g_e1[3].g_shift_slot.u_register.gated_clk`` down
+to ``buf_4``, and its net reaches from x = 1,280 um to a flip-flop at
+x = 670 um (0.161 pF of wire), which gives 198 ps of slew at the typical
+corner. The step checks the flip-flops' setup and hold, not the leaf's
+slew. Neither miss was mended in this session.

@@ -30,18 +30,36 @@ netlist with its SDF delays while `rst_core_n` falls at 25 ps steps before
 the SRAM clock edge. Both pass on the mended RTL and fail on the earlier one
 (36 of 36 pin groups; 51 of 711 sweep points on its placed netlist).
 
-Release 1.5 below was laid out from the RTL before the mend (fbecce5), so it
-does not carry it. Run r58, `make THREADS=8 signoff` of 3bf6576 from a clean
-checkout, resynthesized the mended RTL and read SIGNOFF FAIL: setup -0.447
-ns on the forwarding loop (181 endpoints), an SRAM output over its
-capacitance limit, ten clock pins over the typical-corner slew limit and
-the unlisted reset crossing (now listed). Global placement of the new
-netlist spread the operand groups, so the flow of ca0ee5f places the
-netlist of the earlier RTL and gives it the mend right after global
-placement (`flow/reset_mend.tcl`), and sign-off proves the final netlist
-against the current RTL. Its placement reads as release 1.5's (-0.146 ns,
-45.8%). Run r59, `make THREADS=8 signoff` of ca0ee5f from a clean checkout,
-has not yet ended ([runs/r58_r59_reset_mend.rst](runs/r58_r59_reset_mend.rst)).
+The layout of the mended RTL is not signed off. Run r58, `make THREADS=8
+signoff` of 3bf6576 from a clean checkout, resynthesized the mended RTL and
+read SIGNOFF FAIL on setup (-0.447 ns), an SRAM output's capacitance, clock
+slew and the then unlisted reset crossing, because global placement of the
+new netlist spread the operand groups. The flow of ca0ee5f therefore places
+the netlist of the earlier RTL and gives it the mend right after global
+placement (`flow/reset_mend.tcl`). Run r59, `make THREADS=8 signoff` of
+ca0ee5f from a clean checkout, read SIGNOFF FAIL with 26 checks passed,
+among them equivalence with the current RTL, crossings, electrical, LVS and
+the main DRC decks. It failed on three:
+
+- setup at the slow corner, -0.051 ns on six forwarding loop endpoints
+  (TNS -0.25 ns);
+- clock slew at the typical corner, 198 ps against 150 ps on four
+  flip-flops of one leaf, which the routed-block area step had sized down
+  to `buf_4` over 0.161 pF of wire;
+- the record check, on timed and excepted endpoint counts that the mend
+  itself moves (the tied reset pins and the gates under the reset's
+  maximum delay), to be written with `--record` once the block passes.
+
+Among the project's scripts on r59, the register file report failed on the
+same setup paths and the utilization report (45.81% placed, 47.92% routed),
+while the reset sweep on the final netlist with its extracted delays (711
+of 711 points), the scan shift (8 of 8 chains), the four-state check and
+the random-start bench passed
+([runs/r58_r59_reset_mend.rst](runs/r58_r59_reset_mend.rst)).
+
+Release 1.5, described below, was laid out from the RTL before the mend
+(fbecce5) and does not carry it. It stays the last signed-off layout. The
+table gives its figures (r54) beside r59's and release 1.4's (r48).
 
 Release 1.5 passes sign-off. Run r54, `make THREADS=8 signoff` in a clone
 of ce62653 (RTL fbecce5) with the stages up to the routed block taken over
@@ -68,40 +86,47 @@ goes is in [runs/r48_r50_area.rst](runs/r48_r50_area.rst). The table gives
 each target against r54 and r48 (release 1.4) from sign-off and the
 project's scripts on their builds.
 
-| Target | Specification | r54 (release) | r48 | State |
-|---|---|---|---|---|
-| Bench on RTL, 12 runs | every run passes | 12 of 12 | 12 of 12 | met |
-| RTL bench from random initial values | every run passes | 24 of 24 | 24 of 24 | met |
-| SAD search throughput | at most 64 cycles per candidate | 64 | 64 | met |
-| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | pass | pass | met |
-| Equivalence, RTL against netlist | pass | pass | pass | met |
-| Gate-level runs, synthesized and final netlist | every run from every start | 24 of 24 | 24 of 24 | met |
-| Scan shift through every chain, final netlist | every chain passes | 8 of 8 | 8 of 8 | met |
-| Cell count | about 32,000 (limit 64,000) | 90,827 synthesized, 63,111 final | 90,827, 63,074 | above estimate |
-| Outline | 1.6:1, 2,064 x 1,290 um | goals pass | goals pass | met |
-| Utilization, placed (floorplan check) | at most 46% | 45.8% | 45.8% | met |
-| Utilization, placed / routed (derived bounds) | 43.5% / 46.5% | 45.77% / 47.84% | 45.77% / 49.04% | open |
-| Clock skew / insertion, slow | 0.6 / 2.7 ns | 0.536 / 2.513 ns | 0.497 / 2.513 ns | met |
-| Operand group arrival spread, slow | 0.20 ns | 0.117 ns | 0.116 ns | met |
-| Setup, slow corner | no violation | +0.0079 ns | +0.0005 ns | met |
-| Forwarding / register file read, slow setup | positive | +0.008 / +1.686 ns | +0.000 / +1.767 ns | met |
-| Hold, both modes, every corner | no violation | pass (+0.026 ns) | pass (+0.026 ns) | met |
-| Slew, capacitance, fanout, port buffers | kit limits, fanout 8, buffered ports | pass | pass | met |
-| Routing and antennas | clean | clean | clean | met |
-| Hold buffers on read or forwarding paths | none | 0 of 728 | 0 of 729 | met |
-| Static IR drop | 3% per rail | 0.064% | 0.066% | met |
-| Power, sustained workload, typical | -- | 41.25 mW | 45.11 mW | -- |
-| LVS | clean | pass | pass | met |
-| DRC, main decks | clean | clean | clean | met |
-| DRC, extra rules | clean | split decks clean, flat deck not finished | split decks clean, flat deck stopped | open |
-| Crossings | pass | pass | pass | met |
+| Target | Specification | r54 (release) | r59 (mended RTL) | r48 | State, release / mended |
+|---|---|---|---|---|---|
+| Bench on RTL, 12 runs | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | met |
+| RTL bench from random initial values | every run passes | 24 of 24 | 24 of 24 | 24 of 24 | met |
+| SAD search throughput | at most 64 cycles per candidate | 64 | 64 | 64 | met |
+| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | pass | pass | pass | met |
+| Equivalence, RTL against netlist | pass | pass | pass | pass | met |
+| Gate-level runs, synthesized and final netlist | every run from every start | 24 of 24 | 24 of 24 | 24 of 24 | met |
+| Scan shift through every chain, final netlist | every chain passes | 8 of 8 | 8 of 8 | 8 of 8 | met |
+| Cell count | about 32,000 (limit 64,000) | 90,827 synthesized, 63,111 final | 91,047 synthesized, 63,229 final | 90,827, 63,074 | above estimate |
+| Outline | 1.6:1, 2,064 x 1,290 um | goals pass | goals pass | goals pass | met |
+| Utilization, placed (floorplan check) | at most 46% | 45.8% | 45.8% | 45.8% | met |
+| Utilization, placed / routed (derived bounds) | 43.5% / 46.5% | 45.77% / 47.84% | 45.81% / 47.92% | 45.77% / 49.04% | open |
+| Clock skew / insertion, slow | 0.6 / 2.7 ns | 0.536 / 2.513 ns | 0.531 / 2.447 ns | 0.497 / 2.513 ns | met |
+| Clock pin slew, typical | at most 150 ps | pass | 198 ps on 4 pins | pass | met / open |
+| Operand group arrival spread, slow | 0.20 ns | 0.117 ns | 0.117 ns | 0.116 ns | met |
+| Setup, slow corner | no violation | +0.0079 ns | -0.051 ns | +0.0005 ns | met / open |
+| Forwarding / register file read, slow setup | positive | +0.008 / +1.686 ns | -0.051 / +1.684 ns | +0.000 / +1.767 ns | met / open |
+| Hold, both modes, every corner | no violation | pass (+0.026 ns) | pass (+0.031 ns) | pass (+0.026 ns) | met |
+| Slew, capacitance, fanout, port buffers | kit limits, fanout 8, buffered ports | pass | pass | pass | met |
+| Routing and antennas | clean | clean | clean | clean | met |
+| Hold buffers on read or forwarding paths | none | 0 of 728 | 0 of 719 | 0 of 729 | met |
+| Static IR drop | 3% per rail | 0.064% | 0.062% | 0.066% | met |
+| Power, sustained workload, typical | -- | 41.25 mW | 41.37 mW | 45.11 mW | -- |
+| LVS | clean | pass | pass | pass | met |
+| DRC, main decks | clean | clean | clean | clean | met |
+| DRC, extra rules | clean | split decks clean, flat deck not finished | not run | split decks clean, flat deck stopped | open / not run |
+| Crossings | pass | pass | pass | pass | met |
 
 The open items are listed below with their best figure, and
 [signoff/pending](signoff/pending) and [runs/](runs/README.rst) give the detail.
 The releases are described in [runs/releases.rst](runs/releases.rst), and the
 known weaknesses in section 12 of [doc/integration.rst](doc/integration.rst).
 
-- Utilization, 45.77% placed and 47.84% routed (r54, r55) against derived
+- The layout of the mended RTL (r59, ca0ee5f): setup -0.051 ns on six
+  forwarding loop endpoints and 198 ps of clock slew at the typical corner
+  on one leaf that the routed-block area step sized down, so it is not
+  signed off and release 1.5 is the last signed-off layout
+  ([runs/r58_r59_reset_mend.rst](runs/r58_r59_reset_mend.rst))
+- Utilization, 45.77% placed and 47.84% routed (r54, r55; r59 45.81% and
+  47.92%) against derived
   bounds of 43.5% and 46.5%. The ECO's area steps took 31,184 um2 off the
   routed block (49.04% on r48). Timing-driven placement keeps buffers on
   nets with slack to spare, because its rebuffering keeps three quarters of
