@@ -41,6 +41,7 @@ Netlist                                Corner  Points passed    Failed
 =====================================  ======  ===============  =============
 cc35905 placed (4 threads)             typ     660 of 711       51
 cc35905 placed (4 threads)             slow    630 of 711       81
+cc35905 final (8 threads), SPEF        slow    628 of 713       85
 r58 placed                             typ     711 of 711       0
 r58 placed                             slow    711 of 711       0
 r58 placed                             fast    711 of 711       0
@@ -48,7 +49,13 @@ r58 routed before the ECO, SPEF        slow    711 of 711       0
 ca0ee5f placed (section 3)             typ     711 of 711       0
 =====================================  ======  ===============  =============
 
-On the earlier netlist the slot 2 store wrote ``ffefa5c3`` in place of
+The final netlist of cc35905 comes from release 1.5's flow rebuilt on this
+machine at eight threads, whose ECO rounds read as r52's and r55's (-0.177,
+-0.042, -0.068 and -0.043 ns, round 2 kept). There the slot 2 store failed
+from 3.950 to 5.150 ns and the slot 3 store from 4.675 to 5.450 ns (slow
+corner, propagated clock), and both sweeps failed their range check
+because the reset's clears were still arriving at 6.0 ns, the sweep's
+end. On the earlier placed netlist the slot 2 store wrote ``ffefa5c3`` in place of
 ``ffffa5c3`` at offsets of 2.075 to 2.325 ns (typical), because one data bit
 (``A_DIN[20]``) had cleared before the edge, and ``A_WEN`` moved inside the
 macro's setup time at larger offsets. The DMA case did not fail there: on
@@ -193,3 +200,21 @@ to ``buf_4``, and its net reaches from x = 1,280 um to a flip-flop at
 x = 670 um (0.161 pF of wire), which gives 198 ps of slew at the typical
 corner. The step checks the flip-flops' setup and hold, not the leaf's
 slew. Neither miss was mended in this session.
+
+Among the project's scripts on r59, the reset sweep on the final netlist
+with its slow-corner extraction and propagated clock passed 711 of 711
+points (115 with the enable inside a macro window), the scan shift 8 of 8
+chains, the four-state check 21 of 21, the random-start bench 24 of 24 and
+the hold buffer report (none of 719 on a read or forwarding path). The
+register file report failed on the forwarding setup (-0.051 ns, 6
+endpoints, read +1.684 ns), and the utilization report on 45.81% placed and
+47.92% routed. The clock tree reads 0.531 ns of skew, 2.447 ns of
+insertion and 0.117 ns of operand group spread at the slow corner.
+
+5. Not run
+==========
+
+- The reset sweep of the earlier RTL's final netlist stops at 6.0 ns, before
+  its clears have settled, so offsets beyond were not simulated.
+- The kit's extra DRC decks were not run on r58's or r59's GDS.
+- No view of r58 or r59 was read back, and no layout picture was drawn.
