@@ -27,9 +27,10 @@ gates every `A_MEN` (specification, section 5.2). Two tests show it: the
 reset cone check (`make reset-cone`) reads every SRAM pin's fan-in from the
 RTL, and the reset race test (`make reset-race`) simulates the placed
 netlist with its SDF delays while `rst_core_n` falls at 25 ps steps before
-the SRAM clock edge. Both pass on the mended RTL and fail on the earlier one
-(36 of 36 pin groups; 51 of 711 sweep points on its placed netlist, and 85
-of 713 on release 1.5's final netlist rebuilt with its extraction).
+the SRAM clock edge. Both pass on the mended RTL. On the earlier RTL the
+cone check fails all 36 pin groups, and the sweep fails 51 of 711 points on
+its placed netlist and 85 of 713 on release 1.5's final netlist, rebuilt
+with its extraction.
 
 The layout of the mended RTL is not signed off. Run r58, `make THREADS=8
 signoff` of 3bf6576 from a clean checkout, resynthesized the mended RTL and
