@@ -115,3 +115,10 @@ build of 3bf6576 and on a build of cc35905:
   and E1 register of a placed database (``DB`` set to it).
 - ``r58_reset_gate_path.tcl``: the delay from ``rst_core_n`` to each
   ``A_MEN`` on the global-routed database.
+
+Run r59 (``runs/r58_r59_reset_mend.rst``) left this one, which runs on a
+copy of r59's repository folder (ca0ee5f) and build:
+
+- ``r59_final_fix.tcl``: r59's down-sized clock leaf set back to
+  ``buf_16`` and setup sized on a fresh extraction, then incremental
+  routing; it writes ``8_skew`` again for ``make signoff`` to carry on.
