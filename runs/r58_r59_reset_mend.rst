@@ -211,7 +211,34 @@ endpoints, read +1.684 ns), and the utilization report on 45.81% placed and
 47.92% routed. The clock tree reads 0.531 ns of skew, 2.447 ns of
 insertion and 0.117 ns of operand group spread at the slow corner.
 
-5. Not run
+5. Trial on r59's routed block
+==============================
+
+``runs/trials/r59_final_fix.tcl`` ran on a copy of r59's repository folder
+and build. It set the down-sized leaf back to ``buf_16`` and sized setup
+paths to a 0.06 ns margin on a fresh extraction, sizing alone (16 cells new
+or resized, the six macros among them only as unlocked instances), then
+routed incrementally with no violation left, and ``make THREADS=8
+signoff`` carried on from the new ``8_skew``. The sizing read +0.060 ns on
+the extraction before routing. Sign-off then read the clocks check 16 of
+16 and setup -0.059 ns on six endpoints:
+
+=======  ============================================  ==========  ==========
+Start    End                                           r59 (ns)    Trial (ns)
+=======  ============================================  ==========  ==========
+reg3.32  ``g_unit_register[3].q[62]``                  -0.0489     -0.0592
+reg2.0   ``g_unit_register[1].q[22]``                  -0.0510     -0.0346
+reg2.0   ``g_register[1].q[22]``                       -0.0421     -0.0257
+reg2.0   ``g_unit_register[3].q[22]``                  -0.0484     -0.0243
+=======  ============================================  ==========  ==========
+
+(reg3.32 is ``g_register[3].q[32]``, reg2.0 ``g_register[2].q[0]``.) The
+leaf fix holds, but sizing judged before the incremental route loses its
+gain on the rerouted nets, as r57's trial did. Equivalence, crossings,
+electrical and gate-level runs passed again; the trial is not part of the
+flow.
+
+6. Not run
 ==========
 
 - The reset sweep of the earlier RTL's final netlist stops at 6.0 ns, before

@@ -125,7 +125,10 @@ known weaknesses in section 12 of [doc/integration.rst](doc/integration.rst).
 - The layout of the mended RTL (r59, ca0ee5f): setup -0.051 ns on six
   forwarding loop endpoints and 198 ps of clock slew at the typical corner
   on one leaf that the routed-block area step sized down, so it is not
-  signed off and release 1.5 is the last signed-off layout
+  signed off and release 1.5 is the last signed-off layout. A trial on
+  r59's routed block (`runs/trials/r59_final_fix.tcl`) cleared the clock
+  slew with the leaf set back to `buf_16`, but its setup sizing, judged
+  before the incremental route, ended at -0.059 ns
   ([runs/r58_r59_reset_mend.rst](runs/r58_r59_reset_mend.rst))
 - Utilization, 45.77% placed and 47.84% routed (r54, r55; r59 45.81% and
   47.92%) against derived
