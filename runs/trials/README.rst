@@ -125,8 +125,8 @@ copy of r59's repository folder (ca0ee5f) and build:
 
 The trials for r59's misses on its routed block
 (``runs/r59_r60_closure.rst``) left this one, which runs at the commit
-that adds the ECO's drive step and the skew stage's leaf step, on a build
-folder holding r59's ``8_route.odb`` as ``8_route_before_eco.odb``:
+that adds the ECO's drive step and the skew stage's leaf step (62221fa),
+on a build folder holding r59's ``8_route.odb`` as ``8_route_before_eco.odb``:
 
 - ``r59_drive_step.tcl``: two rounds of the routed-block ECO with its
   drive step and without the area steps; ``make`` does not run it.

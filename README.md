@@ -85,7 +85,7 @@ scripts on their builds.
 | Power, sustained workload, typical | -- | 41.36 mW | 41.25 mW | -- |
 | LVS | clean | pass | pass | met |
 | DRC, main decks | clean | clean | clean | met |
-| DRC, extra rules | clean | 4 of 6 parts clean (extra1, 2, 3, 5), extra0 and extra4 not ended after 40 min | split decks clean, flat deck not finished | split decks clean, flat deck not finished | open |
+| DRC, extra rules | clean | 4 of 6 parts clean (extra1, 2, 3, 5), extra0 and extra4 not ended after 40 min | split decks clean, flat deck not finished | open |
 | Crossings | pass | pass | pass | met |
 
 The open items are listed below with their best figure, and
